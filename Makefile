@@ -132,7 +132,7 @@ $(BUILD)/9_cts.odb: $(BUILD)/stamps/shift_hold
 # ----------------------------------------------------------------------------
 # Routing and hand-off
 # ----------------------------------------------------------------------------
-.PHONY: global_route route final gds views
+.PHONY: global_route route eco final gds views
 
 FINAL := $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc \
          $(BUILD)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(BUILD)/6_final_$(corner).spef)
@@ -141,13 +141,15 @@ STREAM := klayout -zz -r scripts/stream_gds.py -rd design=$(DESIGN)
 
 global_route:  $(BUILD)/10_global_route.odb
 route:         $(BUILD)/10_route.odb
+eco:           $(BUILD)/11_eco.odb
 final:         $(BUILD)/6_final.odb
 gds:           $(BUILD)/6_final.gds
 views:         $(VIEWS)
 
 $(eval $(call stamp,global_route,$(BUILD)/9_cts.odb flow/global_route.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,route,$(BUILD)/10_global_route.odb flow/route.tcl $(LIBRARY) $(SDC)))
-$(eval $(call stamp,final,$(BUILD)/10_route.odb flow/finish.tcl $(LIBRARY) $(SDC)))
+$(eval $(call stamp,eco,$(BUILD)/10_route.odb flow/eco.tcl $(LIBRARY) $(SDC)))
+$(eval $(call stamp,final,$(BUILD)/11_eco.odb flow/finish.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def scripts/stream_gds.py))
 $(eval $(call stamp,views,$(FINAL) flow/views.tcl $(LIBRARY) $(SDC)))
 
@@ -156,6 +158,9 @@ $(BUILD)/10_global_route.odb: $(BUILD)/stamps/global_route
 
 $(BUILD)/10_route.odb: $(BUILD)/stamps/route
 	$(call run,route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD)/11_eco.odb: $(BUILD)/stamps/eco
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
 
 $(FINAL) &: $(BUILD)/stamps/final
 	$(call run,final,$(OPENROAD) flow/finish.tcl)

@@ -48,11 +48,14 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -timing_driven_net
 # ----------------------------------------------------------------------------
 # The placer draws a pipe's output and transport registers towards the
 # merger, so that one link region would span half the strip and its clock
-# tree with it. Each link's ingress, pipe and bank cells, and the registers
-# on its regional clock, are moved sideways into the column of their link,
-# and repair then drives the long wires to the merger. Moving them out of
-# the lower band as well filled the bank channels and overflowed global
-# routing there. The placer's own regions were tried for this and diverged.
+# tree with it. The registers on each link's regional clock are moved
+# sideways into the column of their link, and repair then drives the long
+# wires to the merger. The rest of the link's cells stay where the placer
+# put them: moving the ingress as well packed the FIFO words into the 150 um
+# upper band, hundreds of wires ran along it to their read multiplexers, and
+# global routing overflowed (run r06). Moving cells out of the lower band
+# filled the bank channels and overflowed there. The placer's own regions
+# were tried for this and diverged.
 set block  [ord::get_db_block]
 set core   [$block getCoreArea]
 set pitch  [expr {([$core xMax] - [$core xMin]) / $links}]
@@ -76,7 +79,7 @@ foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [dict exists $gated [[$clock getNet] getName]]} {
         set link [dict get $gated [[$clock getNet] getName]]
-    } elseif {![regexp {^g_link\\\[([0-9]+)\\\]\.u_(ingress|pipe|bank)\.} [$inst getName] -> link]} {
+    } else {
         continue
     }
     set x0 [expr {[$core xMin] + $link * $pitch}]

@@ -31,11 +31,11 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.2
 
 set_placement_padding -masters ${cell_prefix}__conb_1 -left 1 -right 1
-# The router stops after 30 rounds of rerouting with what overflow is left,
+# The router stops after 50 rounds of rerouting with what overflow is left,
 # so that the detailed router and its report show where it lies, rather
 # than stopping the flow here.
 global_route -congestion_report_file $build/reports/10_congestion.rpt -verbose \
-    -congestion_iterations 30 -allow_congestion
+    -congestion_iterations 50 -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -43,7 +43,14 @@ global_route -congestion_report_file $build/reports/10_congestion.rpt -verbose \
 estimate_parasitics -global_routing
 set before [report_slack "before repair"]
 
+# Repair passes over nets that case analysis holds constant, so the trees of
+# test_mode and scan_en, stretched when the clock gates went to their taps,
+# kept slews of up to 8.6 ns and their limits went unchecked. The two ports
+# are set free while repair mends slew, capacitance and fanout, and held
+# again for timing repair.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_design.rpt

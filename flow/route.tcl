@@ -8,6 +8,10 @@ source flow/lib.tcl
 set ::clock_tree_built 1
 open_stage 10_global_route
 
+# Detailed routing is most of the run time, so it takes twelve threads where
+# the other stages take six. The count is fixed so that runs repeat exactly.
+set_thread_count 12
+
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------

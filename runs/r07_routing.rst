@@ -1,0 +1,82 @@
+================================
+Run r07: Routing
+================================
+
+Run r07 took the RTL of commit ``4c1b33b`` through placement, clock trees and global routing twice, with two
+changes to the link columns of runs r04 to r06, and took the better one through detailed routing, repair on the
+routed block, extraction, GDS and the full sign-off run. Figures are at ss_100C_1v60 in ``func`` unless named.
+
+Placement
+---------
+
+Run r06 traced the overflow to the link FIFO words, which the column move had packed into the 150 um upper band. A
+taller upper band was tried first: with 250 um above the banks the lower band keeps 431 um, and the walk curve
+(446 um tall) and its halo no longer fit below bank 7, so the floorplan stopped. Two placements then ran side by side
+with the same RTL and flow otherwise:
+
+=============================================  ================  ================  ================
+Figure                                         no column move    regional-clock    every ingress,
+                                                                 registers only    pipe and bank
+                                                                                   cell (r04 to r06)
+=============================================  ================  ================  ================
+cells moved into their column                  0                 1,005             2,520 (r04)
+setup after legal repair, WNS / TNS (ns)       -0.450 / -23.2    -0.315 / -2.3     -0.423 / -5.9 (r04)
+setup after the tree and repair (ns)           -0.664 / -9.9     -0.678 / -17.1    -1.051 / -14.3 (r05)
+balance target of the clk_core regions (ns)    4.836             4.067             4.046 (r05)
+global route overflow, 50 rounds at most       0 (18 rounds)     0 (19 rounds)     11,149 (r06, 30)
+setup after repair at global route (ns)        -1.682 / -31.8    -1.114 / -42.6    not reached
+hold after repair at global route, ss / ff     +0.008 / -0.096   +0.052 / +0.029   not reached
+=============================================  ================  ================  ================
+
+Without the move the link regions' local trees span half the strip, and every region is padded to 4.84 ns. The
+flow keeps the move for the registers on each link's regional clock only (``flow/global_place.tcl``), and leaves the
+ingress FIFO, whose words are on clk_col, where the placer puts it.
+
+Test nets
+---------
+
+The report of that global route listed 2,046 slew, capacitance and fanout misses, with slews up to 8.6 ns, almost
+all on the trees of ``test_mode`` and ``scan_en``. Those trees are built by location after global placement; the
+clock tree stage then moves every clock gate to its tap, so that one ``buf_4`` drove the test enables of gates
+5.5 mm apart, and antenna repair added diodes to the same nets. Repair had passed over them because case analysis
+holds both ports constant. With the two ports set free during repair of slew, capacitance and fanout, the
+placement-estimated misses on that database fell from 893 to 2 in 19 s. Global route was run again with that change
+(the database that detailed routing used): setup -1.313 ns (TNS -59.9 ns), hold +0.051 ns ss and +0.013 ns ff,
+and 429 misses left, up to 1.99 ns against 1.5 ns, on nets that antenna repair gave diodes after the last repair.
+An SRAM read data pin drives ten loads against its view's fanout limit of four.
+
+Both go to a repair stage on the routed block (``flow/eco.tcl``): the macro output gets one buffer, repair of slew
+and capacitance keeps a fifth of each limit in hand, and setup and hold are repaired with extracted parasitics.
+Only new, resized and moved cells move, and only their nets are routed again.
+
+Placement-estimated setup on the same database read -0.015 ns, where the global routes read -1.313 ns.
+
+Detailed route
+--------------
+
+Detailed routing on met1 to met4 (fill and decap placed first, twelve threads) took 1 h 55 min and ended with no
+violations after 25 rounds:
+
+=========  ==========  =========  ==========  =========  ==========
+Round      Violations  Round      Violations  Round      Violations
+=========  ==========  =========  ==========  =========  ==========
+0          100,740     5          4,477       11         266
+1          73,483      7          1,885       12         207
+2          67,530      8          1,520       13         162
+3          21,483      9          1,199       14         108
+4          8,082       10         524         25         0
+=========  ==========  =========  ==========  =========  ==========
+
+The report after round 5 held 2,755 shorts, 1,701 spacing faults and 21 others; all but 57 lay between x = 2,000
+and 3,500 um below y = 750 um, in the lower band where the merger and the cluster engine lie and in the bank channel
+above them. The late rounds took four to seven minutes each, at about twice their elapsed time in processor time,
+so most of the twelve threads stood idle.
+
+The antenna check on the detailed routes then found 217 nets over their ratios (met3 186 times, met2 69, met1 52,
+met4 once), where global routing had left one. The first round of repair stopped with ODB-0373: a diode was to join
+``clk_core_trunk_right_0_net``, which is dont_touch so that repair leaves the trunk alone. The stage had not yet
+saved its database, so the routed block was lost.
+
+The route stage now saves the block as soon as detailed routing ends, takes dont_touch off every net before antenna
+repair (no repair of timing follows it), repeats repair and routing twice at most, and routes on fourteen threads.
+It was started again on the same global route database.

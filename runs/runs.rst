@@ -19,6 +19,8 @@ r04    966dd16   repair on legal        -0.423     -5.9        -0.420 / -0.150  
 r05    4c1b33b   clock trees and        -1.051     -14.3       +0.016 / +0.038      not run   none   51%
                  repair
 r06    4c1b33b   global route           -1.051     -14.3       +0.016 / +0.038      11,149    none   51%
+r07    4c1b33b   detailed route (lost   -1.313     -59.9       +0.051 / +0.013      0         0      51%
+                 in antenna repair)
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -28,3 +30,7 @@ run started from 46.0%.
 Runs r05 and r06 used the RTL of commit ``4c1b33b`` with the flow of commit ``98c1142``, whose clk_col trunk wires
 were made default by hand on the r05 database before global routing. Their slack is that of the clock-tree
 database, estimated from placement; global routing stopped before its own repair was recorded.
+
+Run r07 used the RTL of commit ``4c1b33b`` with the flow of commit ``d748ca0``. Its slack is that of the repair on
+global routes, with parasitics from the global routes; its DRC column is the detailed router's own count at the end
+of the first detailed route, whose database was lost when antenna repair stopped on an error.

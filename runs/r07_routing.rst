@@ -80,3 +80,14 @@ saved its database, so the routed block was lost.
 The route stage now saves the block as soon as detailed routing ends, takes dont_touch off every net before antenna
 repair (no repair of timing follows it), repeats repair and routing twice at most, and routes on fourteen threads.
 It was started again on the same global route database.
+
+Open after this run
+-------------------
+
+- Setup misses by 1.3 ns on global routes. The worst path runs from a coefficient register in link 0's column
+  through logic that the placer left about 1 mm away, over six wire buffers, to a pipe output register, and link 0's
+  tree launches it 1.15 ns later than it captures: its leaves take 20 sinks in location order, not by distance.
+- The repair stage on the routed block is written and its repair steps ran on a global-route database; it has not
+  yet routed a change or been put in the chain.
+- Detailed routing spends most of its late rounds in the merger and engine area: a lower cell density there, or
+  layer adjustments that keep met1 and met2 freer, would shorten it.

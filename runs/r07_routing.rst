@@ -85,8 +85,9 @@ Open after this run
 -------------------
 
 - Setup misses by 1.3 ns on global routes. The worst path runs from a coefficient register in link 0's column
-  through logic that the placer left about 1 mm away, over six wire buffers, to a pipe output register, and link 0's
-  tree launches it 1.15 ns later than it captures: its leaves take 20 sinks in location order, not by distance.
+  through logic that the placer left up to 1.4 mm away in the lower band, over six wire buffers, and back to a pipe
+  output register; link 0's tree launches it 1.15 ns later than it captures, since its leaves take 20 sinks in
+  location order, not by distance.
 - The repair stage on the routed block is written and its repair steps ran on a global-route database; it has not
   yet routed a change or been put in the chain.
 - Detailed routing spends most of its late rounds in the merger and engine area: a lower cell density there, or

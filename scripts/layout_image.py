@@ -25,9 +25,16 @@ options.lefdef_config.cell_outline_layer = "OUTLINE"
 options.lefdef_config.produce_special_routing = False
 options.lefdef_config.produce_routing = False
 
+# A GDS is drawn with its routing: met1 to met4 of the top cell over the
+# macros, without the cells' own shapes.
+from_gds = def_file.endswith(".gds")
+
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
-view.load_layout(def_file, options, True)
+if from_gds:
+    view.load_layout(def_file, True)
+else:
+    view.load_layout(def_file, options, True)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
@@ -42,14 +49,22 @@ styles = {
     "met2.PIN": (0xd02020, 0),
     "met3.PIN": (0xd02020, 0),
 }
+if from_gds:
+    styles = {
+        "71/20": (0x3050c0, 1),
+        "70/20": (0x2090d0, 1),
+        "69/20": (0xd08020, 1),
+        "68/20": (0x40a040, 1),
+    }
+    view.max_hier_levels = 1
 for layer in view.each_layer():
-    found = [style for key, style in styles.items() if layer.source.startswith(key + " ")]
+    found = [style for key, style in styles.items() if layer.source.startswith(key + " ") or layer.source.startswith(key + "@")]
     if found:
         color, dither = found[0]
         layer.fill_color = color
         layer.frame_color = color
         layer.dither_pattern = dither
-        layer.lower_hier_level = 1
+        layer.lower_hier_level = 0 if from_gds else 1
         layer.visible = True
     else:
         layer.visible = False

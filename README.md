@@ -8,7 +8,7 @@ macros, clocked at 75 MHz on a regionally gated clock trunk, with an AHB-Lite po
 counters. The datasheet is in `doc/`: the specification (`doc/specification.rst`), the interface
 (`doc/interface.rst`) and the review table (`doc/design_review.rst`).
 
-![Placed block, run r03](runs/r03_placed.png)
+![Routed block, run r07: met1 green, met2 orange, met3 light blue, met4 dark blue](runs/r07_routed.png)
 
 ## Targets and results
 

@@ -79,7 +79,50 @@ saved its database, so the routed block was lost.
 
 The route stage now saves the block as soon as detailed routing ends, takes dont_touch off every net before antenna
 repair (no repair of timing follows it), repeats repair and routing twice at most, and routes on fourteen threads.
-It was started again on the same global route database.
+
+Second detailed route and the final database
+--------------------------------------------
+
+The changed stage ran again on the same global route database, on fourteen threads: every round gave the same
+count as before, and it ended with no violations after 1 h 36 min. It saved the block, and its antenna check again
+found 217 nets. The antenna rounds were then stopped by hand, so that the final database, the GDS and sign-off
+checks could run within the session; the final database is therefore the detailed route without antenna repair.
+
+The final stage (3 min 39 s) wrote the database, DEF, netlist, constraints, abstract and one extraction per corner.
+With those parasitics, in ``func``: setup WNS -0.964 ns (TNS -20.5 ns) at ss_100C_1v60 and +4.262 ns at
+ff_n40C_1v95; hold WNS -0.095 ns at ss_100C_1v60 and -0.034 ns at ff_n40C_1v95. The KLayout stream took 25 s
+and counted 268,432 mcon, 353,506 via, 66,029 via2 and 10,661 via3 cuts in the signal routing.
+
+Sign-off checks
+---------------
+
+``signoff run signoff/boerne_hpu.toml --only GROUP --out build/signoff/r07_NAME`` ran on the final database and GDS
+in six groups side by side. Not run as one whole run; the function group (bench, coverage, mutants) was last run on
+commit ``4c1b33b`` and passed.
+
+=============  ==========  =============================================================================
+Check          Verdict     Figure
+=============  ==========  =============================================================================
+size           pass
+structure      pass
+equiv          pass
+rtl            pass        (323 s)
+crossings      pass
+gatesim        pass        22 of 22 items, final netlist (208 s)
+placement      pass        die 7,404,600 um2, core 7,238,500 um2, cell area 963,820 um2
+macros         pass
+grid           pass
+routing        pass        no router marker, open or short; 7,311,400 um of signal wire
+corners        pass
+antenna        fail        217 nets, worst ratio 3,750 against 400 on met3
+slack          fail        setup -0.964 ns (44 endpoints, TNS -20.47 ns) in func at ss_100C_1v60; removal
+                           -0.095 ns on 6 record register resets; hold -0.065 ns at tt and -0.034 ns at ff
+                           on 10 link 6 pipe to merger buffer paths, func and shift
+electrical     fail        441 slew misses (worst 1.937 ns against 1.494 ns), 70 capacitance misses (SRAM
+                           read data pins up to 75.8 fF against 27.6 fF)
+parasitics     fail        5 of 68,144 loaded nets without full parasitics: rec_data[40] to [43], [62]
+power, ir      error       the parasitics do not fit the layout (pin rec_data[40]:12 not found)
+=============  ==========  =============================================================================
 
 Open after this run
 -------------------

@@ -114,7 +114,7 @@ class Netlist:
                 port = memo[net]
                 break
             path.append(net)
-            if re.match(r"clk_\w+$", net):
+            if net in DOMAINS:
                 port = net
                 break
             driver = self.drivers.get(net)

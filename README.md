@@ -14,9 +14,9 @@ counters. The datasheet is in `doc/`: the specification (`doc/specification.rst`
 
 The table below holds the specification's targets against the measured results, with the run and commit behind
 each figure. Runs are recorded in `runs/`; run r07 used the RTL of commit `4c1b33b` with the flow of commit `d748ca0`
-(its route stage as changed in the commit that records it). Clock figures are at ss_100C_1v60, estimated from
-placement on the clock-tree database, and include the 0.14 ns of the clkbuf_8 that the constraints put on each
-clock pin.
+(its route stage as changed in the commit that records it); its final database is the detailed route without
+antenna repair. Clock figures are at ss_100C_1v60 on the final database with its extracted parasitics, and include
+the 0.14 ns of the clkbuf_8 that the constraints put on each clock pin.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -25,43 +25,44 @@ clock pin.
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off `mutants`, `4c1b33b` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | sign-off `coverage`, `4c1b33b` |
 | Starting utilization | 46% | 46.01% (`scripts/utilization.tcl`) | r07, `d748ca0` |
-| clk_core insertion, skew, every gate open | 3.5 ns, 0.7 ns | 4.555 ns, 0.972 ns: missed | r07, `scripts/clock_report.tcl` |
-| clk_core insertion, skew, one region open alone | 3.5 ns, 0.7 ns | 4.267 to 4.555 ns, 0.537 to 0.843 ns: missed | r07 |
-| Region mean clk_core latency | within 0.25 ns of the trunk plan (2.8 ns) | 3.894 to 4.075 ns: missed | r07 |
-| clk_col insertion, skew | 3.0 ns, 0.6 ns | 4.334 ns, 2.058 ns: missed | r07 |
-| Setup, ss_100C_1v60, func | 0 ns | -0.678 ns (TNS -17.1 ns) after the clock tree; -1.313 ns (TNS -59.9 ns) after repair on global routes | r07 |
-| Hold, func and shift | 0 ns | +0.051 ns ss, +0.013 ns ff in func after repair on global routes; +0.253 ns ss, +0.050 ns ff in shift after the clock tree | r07 |
+| clk_core insertion, skew, every gate open | 3.5 ns, 0.7 ns | 4.977 ns, 1.440 ns: missed (4.555 ns, 0.972 ns on the clock-tree database) | r07 final database, `scripts/clock_report.tcl` |
+| clk_core insertion, skew, one region open alone | 3.5 ns, 0.7 ns | 4.436 to 4.977 ns, 0.879 to 1.420 ns: missed | r07 final database |
+| Region mean clk_core latency | within 0.25 ns of the trunk plan (2.8 ns) | 3.632 to 4.295 ns: missed | r07 final database |
+| clk_col insertion, skew | 3.0 ns, 0.6 ns | 4.025 ns, 1.885 ns: missed | r07 final database |
+| Setup, ss_100C_1v60, func | 0 ns | -0.964 ns, 44 endpoints, TNS -20.47 ns (sign-off `slack`); -1.313 ns on global routes | r07 final database |
+| Hold and removal, func and shift | 0 ns | hold -0.065 ns tt, -0.034 ns ff on 10 endpoints in both modes; removal -0.095 ns ss on 6 endpoints in func (sign-off `slack`) | r07 final database |
 | Global route overflow, met1 to met4 | none | none after 19 rounds | r07 |
-| Detailed route violations | none | none after 25 rounds (first detailed route of r07, whose database was lost in antenna repair) | r07 |
-| Antenna | no net over its ratio | 217 nets after the first detailed route, before repair | r07 |
+| Detailed route violations, opens and shorts | none | none (sign-off `routing`) | r07 final database |
+| Antenna | no net over its ratio | 217 nets; antenna repair after detailed routing was stopped for time (sign-off `antenna`) | r07 final database |
 | Idle standard-cell power | 15% of full load or less | 13.57% (7.64 mW idle, 56.27 mW in the workload's steady window), gate-level activity on the clock-tree netlist, parasitics from placement | r05, `scripts/idle_power.sh` |
 | Gate wake-up | within two core cycles of the FIFO going non-empty | 1 core edge on every link, gate-level on the clock-tree netlist; enable slack +1.89 ns or more at every gate | r05, `scripts/wake_up.sh` |
-| Static IR drop | 3% per rail or less | not measured (no routed database kept) | |
+| Slew and capacitance | Liberty's and the constraints' limits | 441 slew and 70 capacitance misses at ss_100C_1v60 (sign-off `electrical`) | r07 final database |
+| Static IR drop | 3% per rail or less | not measured: sign-off `power` stopped on parasitics that do not fit five record port nets | r07 final database |
 
 ## Status
 
 The block is not signed off. The RTL of every unit passes all eleven bench runs and the four-state reset
-simulation, and `signoff run --only lock,design,bench,mutants,coverage` passes on commit `4c1b33b`. On the
-clock-tree database of run r05 the sign-off checks `size`, `structure`, `equiv`, `crossings` and `gatesim` pass
-(run with a configuration that points at that database; the committed configuration points at the final
-database). The flow runs synthesis, floorplan, power grid, scan insertion with eight chains, placement with the
-registers of each link's regional clock in its column, the clock trunks of the trunk plan with local trees and
-latency balance, repair of setup and hold in both modes, global routing with repair and antenna diodes, and
-detailed routing with fill.
+simulation, and `signoff run --only lock,design,bench,mutants,coverage` passes on commit `4c1b33b`. The flow runs
+synthesis, floorplan, power grid, scan insertion with eight chains, placement with the registers of each link's
+regional clock in its column, the clock trunks of the trunk plan with local trees and latency balance, repair of
+setup and hold in both modes, global routing with repair and antenna diodes, detailed routing with fill, the final
+database with one extraction per corner, and the GDS.
 
-Global routing ends without overflow (run r07), since the link FIFO words are no longer moved into the 150 um upper
-band. The first detailed route of run r07 ended with no violations after 25 rounds in 1 h 55 min, but antenna
-repair after it stopped on a dont_touch clock trunk net before the database was saved; the route stage now saves
-first. No routed database has been kept yet, so the final database, GDS, views, the full sign-off run and every
-check that needs them (timing with extracted parasitics, electrical, routing, antennas, power, IR drop, DRC, LVS)
-are open, and `signoff/pending` lists the misses measured so far. A repair stage on the routed block
-(`flow/eco.tcl`, `make eco`) has been run only up to its routing step, on a global-route database; it is not yet in
-the chain to the final database.
+Run r07 is the first routed block. Global routing ends without overflow, since the link FIFO words are no longer
+moved into the 150 um upper band, and detailed routing ends with no violations after 25 rounds (1 h 36 min on
+fourteen threads). Its antenna rounds were stopped by hand to leave time for the final database and the sign-off
+checks, so the final database is the detailed route without antenna repair. The sign-off checks were run on it in
+groups, each with its own `--out`, not as one whole run: `size`, `structure`, `equiv`, `rtl`, `crossings`,
+`gatesim`, `placement`, `macros`, `grid`, `routing` and `corners` pass; `antenna`, `slack`, `electrical`,
+`parasitics` and `power` (with `ir` behind it) fail, and `signoff/pending` lists each with its figure and cause.
+The whole run in one command, `clocks`, `drc` and `lvs` have not completed on it yet. A repair stage on the routed
+block (`flow/eco.tcl`, `make eco`) has been run only up to its routing step, on a global-route database; it is not
+yet in the chain to the final database.
 
-The clock trees miss their latency targets (run r07). At ss_100C_1v60 every buffer costs 0.3 ns or more, the
-regional gates see the clock at 1.8 to 2.6 ns, and balance brings every region to the latest, at 3.89 to 4.08 ns
-against the plan's 2.8 ns. Setup misses by 1.3 ns on global-route parasitics, on the link pipes' output registers,
-the engine's hit and walk curve address registers and the slot close flags.
+The clock trees miss their latency targets. At ss_100C_1v60 every buffer costs 0.3 ns or more, the regional gates
+see the clock at 1.8 to 2.6 ns, and balance brings every region towards the latest, at 3.63 to 4.30 ns on the final
+database against the plan's 2.8 ns. Setup misses by 0.96 ns on the merger's buffer heads to the engine's hit
+registers, the link pipes' output registers and the walk curve addresses.
 
 RTL is frozen at commit `4c1b33b`. Later RTL changes need a reason from a report, a review or a failing test.
 

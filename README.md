@@ -34,8 +34,8 @@ the 0.14 ns of the clkbuf_8 that the constraints put on each clock pin.
 | Global route overflow, met1 to met4 | none | none after 19 rounds | r07 |
 | Detailed route violations, opens and shorts | none | none (sign-off `routing`) | r07 final database |
 | Antenna | no net over its ratio | 217 nets; antenna repair after detailed routing was stopped for time (sign-off `antenna`) | r07 final database |
-| Idle standard-cell power | 15% of full load or less | 13.57% (7.64 mW idle, 56.27 mW in the workload's steady window), gate-level activity on the clock-tree netlist, parasitics from placement | r05, `scripts/idle_power.sh` |
-| Gate wake-up | within two core cycles of the FIFO going non-empty | 1 core edge on every link, gate-level on the clock-tree netlist; enable slack +1.89 ns or more at every gate | r05, `scripts/wake_up.sh` |
+| Idle standard-cell power | 15% of full load or less | 13.08% (7.58 mW idle, 57.93 mW in the workload's steady window), gate-level activity on the final netlist, extracted parasitics | r07 final database, `scripts/idle_power.sh` |
+| Gate wake-up | within two core cycles of the FIFO going non-empty | 1 core edge on every link, gate-level on the final netlist; enable slack +4.26 ns or more at every gate, extracted parasitics | r07 final database, `scripts/wake_up.sh` |
 | Slew and capacitance | Liberty's and the constraints' limits | 441 slew and 70 capacitance misses at ss_100C_1v60 (sign-off `electrical`) | r07 final database |
 | Static IR drop | 3% per rail or less | not measured: sign-off `power` stopped on parasitics that do not fit five record port nets | r07 final database |
 
@@ -54,8 +54,10 @@ fourteen threads). Its antenna rounds were stopped by hand to leave time for the
 checks, so the final database is the detailed route without antenna repair. The sign-off checks were run on it in
 groups, each with its own `--out`, not as one whole run: `size`, `structure`, `equiv`, `rtl`, `crossings`,
 `gatesim`, `placement`, `macros`, `grid`, `routing` and `corners` pass; `antenna`, `slack`, `electrical`,
-`parasitics` and `power` (with `ir` behind it) fail, and `signoff/pending` lists each with its figure and cause.
-The whole run in one command, `clocks`, `drc` and `lvs` have not completed on it yet. A repair stage on the routed
+`clocks`, `parasitics` and `power` (with `ir` behind it) fail, and `signoff/pending` lists each with its figure and
+cause. The whole run in one command, `drc` and `lvs` have not completed on it yet. Of the project's own scripts on
+the final database, idle power (13.08%) and wake-up (one edge) pass, the clock report misses every latency target,
+and the scan shift simulation fails on the four clk_core chains. A repair stage on the routed
 block (`flow/eco.tcl`, `make eco`) has been run only up to its routing step, on a global-route database; it is not
 yet in the chain to the final database.
 
@@ -71,8 +73,10 @@ Known weaknesses of the bench are listed with the mutant survivors they leave: t
 that repeats an access while pending (both change only power), and the member store's same-word hold against an
 AHB write (no test aims a write at the word being read out). The Gray-step check on the link FIFO's write pointer
 only acts under metastability, which RTL simulation does not model, so no run shows it. The scan shift
-simulation has been run on the placed netlists of commit `966dd16` only (all eight chains, 2,660 to 2,661 flops on the clk_core chains,
-1,968 to 1,969 on clk_col and 110 on clk_ahb), not yet on a routed one.
+simulation passed on the placed netlists of commit `966dd16` (all eight chains, 2,660 to 2,661 flops on the
+clk_core chains, 1,968 to 1,969 on clk_col and 110 on clk_ahb). On the final netlist of run r07 the three clk_col
+chains and the clk_ahb chain pass, and the four clk_core chains shift wrongly from the first bits on; no cause has
+been shown yet (`signoff/pending`, row `scan_shift`).
 
 ## Tools
 

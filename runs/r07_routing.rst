@@ -121,8 +121,32 @@ slack          fail        setup -0.964 ns (44 endpoints, TNS -20.47 ns) in func
 electrical     fail        441 slew misses (worst 1.937 ns against 1.494 ns), 70 capacitance misses (SRAM
                            read data pins up to 75.8 fF against 27.6 fF)
 parasitics     fail        5 of 68,144 loaded nets without full parasitics: rec_data[40] to [43], [62]
+clocks         fail        clock slew at tt_025C_1v80 up to 776.5 ps against 150 ps on 8,644 of 16,825
+                           register clock pins; port skew 0.538 ns (clk_core) and 1.489 ns (clk_col)
 power, ir      error       the parasitics do not fit the layout (pin rec_data[40]:12 not found)
+drc, lvs       running     not finished when this record was written
 =============  ==========  =============================================================================
+
+Own scripts on the final database and netlist
+---------------------------------------------
+
+=====================================  ==========================================================================
+Script                                 Result
+=====================================  ==========================================================================
+``scripts/clock_report.tcl``           clk_core insertion 4.977 ns, skew 1.440 ns; one region alone 4.436 to
+                                       4.977 ns, 0.879 to 1.420 ns; region means 3.632 to 4.295 ns; clk_col
+                                       4.025 ns, 1.885 ns: every target missed
+``scripts/idle_power.sh``              13.08% (7.58 mW idle, 57.93 mW in the steady window): met
+``scripts/wake_up.sh``                 one core edge on every link; enable slack +4.26 ns or more: met
+``scripts/scan_shift.py``              clk_col and clk_ahb chains pass; the four clk_core chains mismatch in
+                                       about half of 500 checked bits from the first on (245 s)
+``scripts/reset_x.sh`` (RTL)           pass
+``scripts/utilization.tcl``            46.01%: met
+=====================================  ==========================================================================
+
+The scan shift script first stopped on the routed netlist before simulating: it took any net named ``clk_*`` for a
+clock port, and the tree's nets carry such names. It now stops only at the three clock ports.
+
 
 Open after this run
 -------------------

@@ -19,8 +19,8 @@ r04    966dd16   repair on legal        -0.423     -5.9        -0.420 / -0.150  
 r05    4c1b33b   clock trees and        -1.051     -14.3       +0.016 / +0.038      not run   none   51%
                  repair
 r06    4c1b33b   global route           -1.051     -14.3       +0.016 / +0.038      11,149    none   51%
-r07    4c1b33b   detailed route (lost   -1.313     -59.9       +0.051 / +0.013      0         0      51%
-                 in antenna repair)
+r07    4c1b33b   final database and     -0.964     -20.5       -0.095 / -0.034      0         0      51%
+                 GDS, no antenna repair
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -31,6 +31,7 @@ Runs r05 and r06 used the RTL of commit ``4c1b33b`` with the flow of commit ``98
 were made default by hand on the r05 database before global routing. Their slack is that of the clock-tree
 database, estimated from placement; global routing stopped before its own repair was recorded.
 
-Run r07 used the RTL of commit ``4c1b33b`` with the flow of commit ``d748ca0``. Its slack is that of the repair on
-global routes, with parasitics from the global routes; its DRC column is the detailed router's own count at the end
-of the first detailed route, whose database was lost when antenna repair stopped on an error.
+Run r07 used the RTL of commit ``4c1b33b`` with the flow of commit ``d748ca0`` and the route stage of the commit
+that records it. Its slack is sign-off's on the final database (the ss figure in the hold column is a removal
+check; hold at tt is -0.065 ns), and its DRC column is sign-off's ``routing`` check (router markers, opens and
+shorts); the kit's DRC deck had not finished when the run was recorded.

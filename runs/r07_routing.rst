@@ -124,7 +124,8 @@ parasitics     fail        5 of 68,144 loaded nets without full parasitics: rec_
 clocks         fail        clock slew at tt_025C_1v80 up to 776.5 ps against 150 ps on 8,644 of 16,825
                            register clock pins; port skew 0.538 ns (clk_core) and 1.489 ns (clk_col)
 power, ir      error       the parasitics do not fit the layout (pin rec_data[40]:12 not found)
-drc, lvs       running     not finished when this record was written
+lvs            pass        12 of 12 items, the SRAMs as black boxes (1,651 s)
+drc            running     the kit's deck had not finished when this record was written
 =============  ==========  =============================================================================
 
 Own scripts on the final database and netlist

@@ -34,4 +34,4 @@ database, estimated from placement; global routing stopped before its own repair
 Run r07 used the RTL of commit ``4c1b33b`` with the flow of commit ``d748ca0`` and the route stage of the commit
 that records it. Its slack is sign-off's on the final database (the ss figure in the hold column is a removal
 check; hold at tt is -0.065 ns), and its DRC column is sign-off's ``routing`` check (router markers, opens and
-shorts); the kit's DRC deck had not finished when the run was recorded.
+shorts); the kit's DRC deck had not finished when the run was recorded, and LVS passed.

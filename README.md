@@ -53,9 +53,9 @@ moved into the 150 um upper band, and detailed routing ends with no violations a
 fourteen threads). Its antenna rounds were stopped by hand to leave time for the final database and the sign-off
 checks, so the final database is the detailed route without antenna repair. The sign-off checks were run on it in
 groups, each with its own `--out`, not as one whole run: `size`, `structure`, `equiv`, `rtl`, `crossings`,
-`gatesim`, `placement`, `macros`, `grid`, `routing` and `corners` pass; `antenna`, `slack`, `electrical`,
+`gatesim`, `placement`, `macros`, `grid`, `routing`, `corners` and `lvs` (the SRAMs as black boxes) pass; `antenna`, `slack`, `electrical`,
 `clocks`, `parasitics` and `power` (with `ir` behind it) fail, and `signoff/pending` lists each with its figure and
-cause. The whole run in one command, `drc` and `lvs` have not completed on it yet. Of the project's own scripts on
+cause. The whole run in one command and `drc` have not completed on it yet. Of the project's own scripts on
 the final database, idle power (13.08%) and wake-up (one edge) pass, the clock report misses every latency target,
 and the scan shift simulation fails on the four clk_core chains. A repair stage on the routed
 block (`flow/eco.tcl`, `make eco`) has been run only up to its routing step, on a global-route database; it is not

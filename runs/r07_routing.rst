@@ -85,8 +85,8 @@ Second detailed route and the final database
 
 The changed stage ran again on the same global route database, on fourteen threads: every round gave the same
 count as before, and it ended with no violations after 1 h 36 min. It saved the block, and its antenna check again
-found 217 nets. The antenna rounds were then stopped by hand, so that the final database, the GDS and sign-off
-checks could run within the session; the final database is therefore the detailed route without antenna repair.
+found 217 nets. The antenna rounds were then stopped, so that the final database, the GDS and sign-off
+checks could run in the time left; the final database is therefore the detailed route without antenna repair.
 
 The final stage (3 min 39 s) wrote the database, DEF, netlist, constraints, abstract and one extraction per corner.
 With those parasitics, in ``func``: setup WNS -0.964 ns (TNS -20.5 ns) at ss_100C_1v60 and +4.262 ns at

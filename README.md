@@ -50,7 +50,7 @@ database with one extraction per corner, and the GDS.
 
 Run r07 is the first routed block. Global routing ends without overflow, since the link FIFO words are no longer
 moved into the 150 um upper band, and detailed routing ends with no violations after 25 rounds (1 h 36 min on
-fourteen threads). Its antenna rounds were stopped by hand to leave time for the final database and the sign-off
+fourteen threads). Its antenna rounds were stopped once the block was saved, to leave time for the final database and the sign-off
 checks, so the final database is the detailed route without antenna repair. The sign-off checks were run on it in
 groups, each with its own `--out`, not as one whole run: `size`, `structure`, `equiv`, `rtl`, `crossings`,
 `gatesim`, `placement`, `macros`, `grid`, `routing`, `corners` and `lvs` (the SRAMs as black boxes) pass; `antenna`, `slack`, `electrical`,

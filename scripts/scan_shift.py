@@ -203,8 +203,14 @@ def simulate(netlist_path, chains, build, bits, timeout):
         plusargs += [f"+length{index}={length}", f"+domain{index}={DOMAINS.index(domain)}",
                      f"+invert{index}={inverted}"]
 
+    # Flops and latches switch 1 ns after their clock. The clock buffers have
+    # no delay here, so a flop behind a shallower tree would otherwise update
+    # before a flop behind a deeper tree in the same time step samples it.
+    with open(f"{cells}/sky130_fd_sc_hd.v") as handle:
+        if "`UNIT_DELAY dff0" not in handle.read():
+            raise ChainError(f"the flop models in {cells} take no `UNIT_DELAY")
     image = os.path.join(build, "scan_shift.vvp")
-    compile_command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=", "-s", "scan_shift_tb",
+    compile_command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", "scan_shift_tb",
                        "-o", image] + sources
     run_command = ["vvp", "-n", image] + plusargs
 

@@ -6,7 +6,7 @@
 source flow/lib.tcl
 
 set ::clock_tree_built 1
-open_stage 10_route
+open_stage 11_eco
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -23,6 +23,23 @@ if {![design_is_routed -verbose]} {
 set antennas [check_antennas -report_file $build/reports/6_final_antennas.rpt]
 if {$antennas} {
     puts "WARNING: $antennas nets break the antenna rules"
+}
+
+# ----------------------------------------------------------------------------
+# Register names
+# ----------------------------------------------------------------------------
+# A register that drove a port in synthesis carries the port's name, and the
+# SPEF reader then takes an inner node of that port net (rec_data[40]:12) for
+# a pin of the register and drops it. Such registers get a suffix.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$block findNet [string map {\\[ [ \\] ]} $name]] ne "NULL"} {
+        regsub {^[^\\]+} $name {&_reg} new
+        if {![$inst rename $new]} {
+            error "register $name can't be renamed to $new"
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -30,12 +30,25 @@ POWER_DB=$DATABASE POWER_NETLIST=$OUT/netlist.v $OPENROAD scripts/idle_power.tcl
 # ---------------------------------------------------------------- build
 
 CELLS=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-MODELS=(tb/models/*.v "$CELLS/primitives.v" "$CELLS/sky130_fd_sc_hd.v")
+
+# Flops and latches must switch 1 ns after their clock, because the clock
+# buffers have no delay and a flop behind a shallower tree would otherwise
+# update before a flop behind a deeper tree samples it. Verilator ignores
+# the kit's `UNIT_DELAY on a primitive instance, so a run-time copy of the
+# cell models puts the delay on the primitive's output net instead.
+DELAYED=$OUT/sky130_fd_sc_hd_delayed.v
+sed -E 's/^(\s*)(sky130_fd_sc_hd__udp_\S+)\s+`UNIT_DELAY\s+(\w+)\s*\(\s*buf_Q\s*,/\1wire buf_Q_undelayed;\n\1assign #1 buf_Q = buf_Q_undelayed;\n\1\2 \3 (buf_Q_undelayed,/' \
+    "$CELLS/sky130_fd_sc_hd.v" > "$DELAYED" || fail "cell models not copied"
+expected=$(grep -c '`UNIT_DELAY' "$CELLS/sky130_fd_sc_hd.v")
+delayed=$(grep -c '^\s*assign #1 buf_Q = buf_Q_undelayed;$' "$DELAYED")
+[ "$expected" -gt 0 ] && [ "$delayed" -eq "$expected" ] \
+    || fail "$delayed of $expected flop and latch outputs delayed in $DELAYED"
+MODELS=(tb/models/*.v "$CELLS/primitives.v" "$DELAYED")
 
 # Cell and net names of the netlist begin with an underscore, which
 # Verilator leaves out of its trace unless told.
 if ! verilator --binary --timing -j "$JOBS" -Wno-fatal -Wno-lint -Wno-style \
-        -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --trace --trace-underscore \
+        -DFUNCTIONAL --timescale 1ns/1ps --trace --trace-underscore \
         --top-module boerne_hpu_activity -Mdir "$OUT/obj" -o simulation \
         "${MODELS[@]}" "$OUT/netlist.v" tb/boerne_hpu_tb.sv tb/boerne_hpu_activity.sv \
         > "$OUT/build.log" 2>&1; then

@@ -46,8 +46,8 @@ endmodule
 // ============================================================================
 // Counts the core edges from the edge at which the always-on empty flag falls
 // to the first rising edge of the region's gated clock, for every fall that
-// finds the gate closed. The netlist has no delays, so every value has
-// settled 1 ns after an edge.
+// finds the gate closed. Flops switch 1 ns after their clock and the rest of
+// the netlist has no delay, so every value has settled 2 ns after an edge.
 module boerne_wake_monitor #(
     parameter int LINK = 0
 ) (
@@ -66,7 +66,7 @@ module boerne_wake_monitor #(
     always @(posedge gated_clk) gated_edge = 1'b1;
 
     always @(posedge clk) begin
-        #1;
+        #2;
         if (waiting) begin
             edges++;
             if (gated_edge) begin

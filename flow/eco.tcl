@@ -12,8 +12,9 @@ source flow/lib.tcl
 set ::clock_tree_built 1
 open_stage 10_route
 
-# Detailed routing takes twelve threads, as in the route stage.
-set_thread_count 12
+# Eight threads, fixed so that runs repeat exactly; the repair reroutes
+# only the changed nets, and sign-off runs may share the machine.
+set_thread_count 8
 
 proc report_slack {name} {
     set summary {}
@@ -35,11 +36,8 @@ proc electrical_violators {} {
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-foreach {corner library rules} $corners {
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file [format $rc_rules $rules]
-    write_spef $build/10_route_$corner.spef
-}
+# The SPEF files come from flow/extract.tcl, since extraction in this
+# session would leave the router diagonal wires.
 foreach {corner library rules} $corners {
     read_spef -corner $corner $build/10_route_$corner.spef
 }
@@ -60,6 +58,18 @@ set block [ord::get_db_block]
 set previous [dict create]
 foreach inst [$block getInsts] {
     dict set previous [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# Each net's pins and wire, so that any net whose pins or wire repair changes
+# is routed again, with or without a changed cell on it.
+proc net_signature {net} {
+    set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    set wire [$net getWire]
+    return [list $pins [expr {$wire eq "NULL" ? 0 : [$wire count]}]]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+    dict set signatures [$net getName] [net_signature $net]
 }
 
 # A macro output that drives more loads than its Liberty allows (the SRAM
@@ -84,6 +94,20 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $macro_buffers macro outputs buffered for fanout"
+
+# An and2_0 beside most other cells breaks the kit's npc.2 rule, since its
+# nitride cut is taller than theirs. Every one becomes an and2_1, which has
+# the same outline and pins, and repair may not choose it again.
+set swapped 0
+set and2_1 [[ord::get_db] findMaster ${cell_prefix}__and2_1]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "${cell_prefix}__and2_0"} {
+        $inst swapMaster $and2_1
+        incr swapped
+    }
+}
+set_dont_use [get_lib_cells */${cell_prefix}__and2_0]
+puts "eco: $swapped and2_0 cells swapped for and2_1"
 
 # Case analysis hides the test nets from repair (see global_route.tcl).
 # Repair keeps a fifth of each limit in hand, because diodes and longer
@@ -133,6 +157,15 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+        dict set nets $name $net
+    }
+}
 set rerouted 0
 dict for {name net} $nets {
     set wire [$net getWire]
@@ -161,6 +194,13 @@ set route_options [list \
     -verbose              1]
 detailed_route {*}$route_options
 
+# The clock trunks' nets are kept from repair by dont_touch, which also
+# stops a diode from joining them (ODB-0373); no timing repair follows.
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
 set antennas [check_antennas -report_file $build/reports/11_antennas.rpt]
 set round 0
 while {$antennas && $round < 3} {
@@ -195,6 +235,7 @@ set handle [open $build/reports/11_eco.rpt w]
 puts $handle "before repair, extracted from the detailed routes\n$before"
 puts $handle "electrical violations before repair: $violators_before"
 puts $handle "macro outputs buffered: $macro_buffers"
+puts $handle "and2_0 cells swapped for and2_1: $swapped"
 puts $handle "cells new, resized or moved: $changed; nets routed again: [dict size $nets]"
 puts $handle "routing violations after: $violations; antenna nets after: $antennas ($round rounds)"
 close $handle

@@ -149,6 +149,41 @@ The scan shift script first stopped on the routed netlist before simulating: it 
 clock port, and the tree's nets carry such names. It now stops only at the three clock ports.
 
 
+Whole sign-off run
+------------------
+
+The whole run in both modes, ``signoff run`` on a copy of this configuration whose ``[files]`` name copies of
+the final database, GDS and synthesized netlist of this run, took 62 minutes and ended ``SIGNOFF FAIL`` with 21
+checks passed. Every check that the group runs had made gave the same verdict, and these finished besides:
+
+=============  ==========  =============================================================================
+Check          Verdict     Figure
+=============  ==========  =============================================================================
+drc            fail        9 markers of npc.2 (nitride cut spacing), all where an ``and2_0`` abuts a cell
+                           whose nitride cut has another height (3,736 s)
+record         error       ``runs/signoff.csv`` has no row for the configuration
+bench          pass        16 of 16 runs
+coverage       pass
+mutants        pass        28 of 30, 17 of 20 in control
+goals          pass
+=============  ==========  =============================================================================
+
+The ``and2_0`` nitride cut spans 0.745 to 1.9 um of the row, where most cells have 0.975 to 1.345 um and the
+decap cells 0.925 to 1.475 um; the steps where two of them abut break npc.2. The final netlist holds 487
+``and2_0`` cells.
+
+The parasitics fault was traced to names: synthesis names each register after its output net, so the registers
+that drove the record and AHB read ports carry the port names, and port buffers went in between later. The SPEF
+reader takes the inner node ``rec_data[40]:12`` of the port net for a pin of the register ``rec_data[40]``, and
+drops it. Only five port nets are long enough (over 50 ohm at the slow corner) to be split into nodes. The final
+stage now renames those 96 registers; on a copy of this run's database the reader then gave no warning.
+
+The clk_core scan chains failed in simulation because every clock buffer has zero delay there: a flop behind a
+shallower tree updates before a flop behind a deeper tree samples it. The 57 failing links of 12,778 all run
+from the engine side (seven cells from the clock port) to the link side (nine cells). With flops and latches
+switching 1 ns after their clock, all eight chains pass on this run's final netlist (271 s). The idle power and
+wake-up simulations had the same race; with the delay they read 13.09% and one edge on every link.
+
 Open after this run
 -------------------
 

@@ -33,8 +33,9 @@ the 0.14 ns of the clkbuf_8 that the constraints put on each clock pin.
 | Hold and removal, func and shift | 0 ns | hold -0.065 ns tt, -0.034 ns ff on 10 endpoints in both modes; removal -0.095 ns ss on 6 endpoints in func (sign-off `slack`) | r07 final database |
 | Global route overflow, met1 to met4 | none | none after 19 rounds | r07 |
 | Detailed route violations, opens and shorts | none | none (sign-off `routing`) | r07 final database |
+| DRC, the kit's deck on the GDS | no marker | 9 npc.2 markers where an `and2_0` abuts another cell (sign-off `drc`, 3,736 s); LVS passes | r07 final database, whole sign-off run |
 | Antenna | no net over its ratio | 217 nets; antenna repair after detailed routing was stopped for time (sign-off `antenna`) | r07 final database |
-| Idle standard-cell power | 15% of full load or less | 13.08% (7.58 mW idle, 57.93 mW in the workload's steady window), gate-level activity on the final netlist, extracted parasitics | r07 final database, `scripts/idle_power.sh` |
+| Idle standard-cell power | 15% of full load or less | 13.09% (7.58 mW idle, 57.91 mW in the workload's steady window), gate-level activity on the final netlist with flops switching 1 ns after their clock, extracted parasitics | r07 final database, `scripts/idle_power.sh` of `40206a8` |
 | Gate wake-up | within two core cycles of the FIFO going non-empty | 1 core edge on every link, gate-level on the final netlist; enable slack +4.26 ns or more at every gate, extracted parasitics | r07 final database, `scripts/wake_up.sh` |
 | Slew and capacitance | Liberty's and the constraints' limits | 441 slew and 70 capacitance misses at ss_100C_1v60 (sign-off `electrical`) | r07 final database |
 | Static IR drop | 3% per rail or less | not measured: sign-off `power` stopped on parasitics that do not fit five record port nets | r07 final database |
@@ -55,11 +56,12 @@ checks, so the final database is the detailed route without antenna repair. The 
 groups, each with its own `--out`, not as one whole run: `size`, `structure`, `equiv`, `rtl`, `crossings`,
 `gatesim`, `placement`, `macros`, `grid`, `routing`, `corners` and `lvs` (the SRAMs as black boxes) pass; `antenna`, `slack`, `electrical`,
 `clocks`, `parasitics` and `power` (with `ir` behind it) fail, and `signoff/pending` lists each with its figure and
-cause. The whole run in one command and `drc` have not completed on it yet. Of the project's own scripts on
-the final database, idle power (13.08%) and wake-up (one edge) pass, the clock report misses every latency target,
-and the scan shift simulation fails on the four clk_core chains. A repair stage on the routed
-block (`flow/eco.tcl`, `make eco`) has been run only up to its routing step, on a global-route database; it is not
-yet in the chain to the final database.
+cause. The whole run in both modes then completed on copies of the same files in 62 minutes, with the same
+verdicts, and `drc` failing on nine npc.2 markers where an `and2_0` abuts another cell (`runs/r07_routing.rst`).
+Of the project's own scripts on the final database, idle power (13.09%) and wake-up (one edge) pass, the clock
+report misses every latency target, and the scan shift simulation passes on all eight chains. The repair stage on
+the routed block (`flow/eco.tcl`, `make eco`) is now in the chain to the final database, and has not yet given a
+final database.
 
 The clock trees miss their latency targets. At ss_100C_1v60 every buffer costs 0.3 ns or more, the regional gates
 see the clock at 1.8 to 2.6 ns, and balance brings every region towards the latest, at 3.63 to 4.30 ns on the final
@@ -73,10 +75,9 @@ Known weaknesses of the bench are listed with the mutant survivors they leave: t
 that repeats an access while pending (both change only power), and the member store's same-word hold against an
 AHB write (no test aims a write at the word being read out). The Gray-step check on the link FIFO's write pointer
 only acts under metastability, which RTL simulation does not model, so no run shows it. The scan shift
-simulation passed on the placed netlists of commit `966dd16` (all eight chains, 2,660 to 2,661 flops on the
-clk_core chains, 1,968 to 1,969 on clk_col and 110 on clk_ahb). On the final netlist of run r07 the three clk_col
-chains and the clk_ahb chain pass, and the four clk_core chains shift wrongly from the first bits on; no cause has
-been shown yet (`signoff/pending`, row `scan_shift`).
+simulation passes on the final netlist of run r07 on all eight chains. The gate-level simulations give the clock
+buffers no delay, so flops and latches switch 1 ns after their clock there; without that, flops behind a shallower
+tree updated before those behind a deeper one sampled them, and the clk_core chains lost bits.
 
 ## Tools
 
@@ -108,7 +109,7 @@ an empty `HOME` it passed in about 20 minutes on this machine's 15 cores. Other 
 | `make synth`, `make global_place`, `make place` | the flow up to that stage, databases in `build/boerne_hpu/` |
 | `make tree`, `make cts` | clock trunks and local trees, then latency balance and repair in both modes |
 | `make global_route`, `make route` | global and detailed routing |
-| `make eco` | repair on the routed block with extracted parasitics (not yet in the chain to the final database) |
+| `make eco` | repair on the routed block with parasitics extracted in a session of their own |
 | `make final`, `make gds`, `make views` | the final database, netlist and parasitics, the GDS, and a timing view for each corner |
 | `make signoff` | everything to GDS and views, the sign-off command and the project's own scripts |
 | `make measure` | utilization, clock report, idle power and wake-up |

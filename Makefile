@@ -149,7 +149,7 @@ views:         $(VIEWS)
 $(eval $(call stamp,global_route,$(BUILD)/9_cts.odb flow/global_route.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,route,$(BUILD)/10_global_route.odb flow/route.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,eco,$(BUILD)/10_route.odb flow/extract.tcl flow/eco.tcl $(LIBRARY) $(SDC)))
-$(eval $(call stamp,final,$(BUILD)/11_eco.odb flow/finish.tcl $(LIBRARY) $(SDC)))
+$(eval $(call stamp,final,$(BUILD)/10_route.odb flow/finish.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def scripts/stream_gds.py))
 $(eval $(call stamp,views,$(FINAL) flow/views.tcl $(LIBRARY) $(SDC)))
 
@@ -159,8 +159,10 @@ $(BUILD)/10_global_route.odb: $(BUILD)/stamps/global_route
 $(BUILD)/10_route.odb: $(BUILD)/stamps/route
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
-# Repair on the routed block, with parasitics extracted from its wires; the
-# final stage reads its database.
+# Repair on the routed block, with parasitics extracted in a session of their
+# own. It is not in the chain: its incremental global route ended congested
+# and detoured the rerouted nets (run r08), so the final stage reads the
+# detailed route.
 $(BUILD)/11_eco.odb: $(BUILD)/stamps/eco
 	$(call run,extract,EXTRACT_STAGE=10_route $(OPENROAD) flow/extract.tcl)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)

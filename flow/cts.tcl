@@ -331,6 +331,74 @@ foreach net $roots {
 }
 puts "local trees: $buffers buffers on [llength $roots] roots"
 
+# Long leaves
+# A leaf whose sinks spread over more than a leaf's span of wire gives them
+# slow edges. Its sinks are split across the longer side of their box into
+# compact groups, and each group gets a copy of the leaf buffer beside it on
+# the same branch, which keeps the number of levels.
+proc split_loads {loads span} {
+    if {[llength $loads] <= 1} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $span} {
+        return [list $loads]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                   [split_loads [lrange $sorted $half end] $span]]
+}
+
+set leaf_span [ord::microns_to_dbu 150.0]
+set leaf_master [[ord::get_db] findMaster $leaf_buffer]
+set copies 0
+foreach net [$block getNets] {
+    if {![string match "*_tree_net_0_*" [$net getName]]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $leaf_buffer} {
+        continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    set groups [split_loads $loads $leaf_span]
+    if {[llength $groups] < 2} {
+        continue
+    }
+    foreach group [lrange $groups 1 end] {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+        set nearest [lindex [lsort -integer -index 0 [lmap load $group {
+            list [expr {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)}] [lindex $load 0] [lindex $load 1]
+        }]] 0]
+        set name "[$net getName]_copy_$copies"
+        set buffer [odb::dbInst_create $block $leaf_master $name]
+        set branch [odb::dbNet_create $block ${name}_net]
+        $branch setSigType CLOCK
+        $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm X] connect $branch
+        foreach load $group {
+            [lindex $load 2] disconnect
+            [lindex $load 2] connect $branch
+        }
+        incr copies
+    }
+}
+puts "long leaves: $copies buffer copies"
+
 set_placement_padding -masters ${cell_prefix}__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {

@@ -12,9 +12,9 @@ source flow/lib.tcl
 set ::clock_tree_built 1
 open_stage 10_route
 
-# Eight threads, fixed so that runs repeat exactly; the repair reroutes
-# only the changed nets, and sign-off runs may share the machine.
-set_thread_count 8
+# Fourteen threads, as in the route stage, fixed so that runs repeat
+# exactly.
+set_thread_count 14
 
 proc report_slack {name} {
     set summary {}
@@ -194,29 +194,62 @@ set route_options [list \
     -verbose              1]
 detailed_route {*}$route_options
 
+# The routed block is saved before antenna repair, so that a repair round
+# that stops leaves it to the final stage.
+save_stage 11_eco
+set handle [open $build/reports/11_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
 # The clock trunks' nets are kept from repair by dont_touch, which also
-# stops a diode from joining them (ODB-0373); no timing repair follows.
+# stops a diode from joining them (ODB-0373), and their non-default rule
+# stopped global routing in a repair round (GRT-0183). Both are taken off,
+# since no timing repair follows.
 foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
         $net setDoNotTouch 0
     }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
 }
 set antennas [check_antennas -report_file $build/reports/11_antennas.rpt]
 set round 0
+set stopped ""
 while {$antennas && $round < 3} {
     incr round
-    remove_fillers
-    repair_antennas ${cell_prefix}__diode_2 -iterations 1 -ratio_margin 10
-    filler_placement $fillers
-    global_connect
-    detailed_route {*}$route_options
+    if {[catch {
+        remove_fillers
+        repair_antennas ${cell_prefix}__diode_2 -iterations 1 -ratio_margin 10
+        filler_placement $fillers
+        global_connect
+        detailed_route {*}$route_options
+    } message]} {
+        set stopped $message
+        break
+    }
     set antennas [check_antennas -report_file $build/reports/11_antennas.rpt]
+    set handle [open $build/reports/11_eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+}
+if {$stopped ne ""} {
+    puts "WARNING: antenna round $round stopped ($stopped); the block saved before it stands"
+    set handle [open $build/reports/11_eco.rpt w]
+    puts $handle "before repair, extracted from the detailed routes\n$before"
+    puts $handle "electrical violations before repair: $violators_before"
+    puts $handle "macro outputs buffered: $macro_buffers"
+    puts $handle "and2_0 cells swapped for and2_1: $swapped"
+    puts $handle "cells new, resized or moved: $changed; nets routed again: [dict size $nets]"
+    puts $handle "antenna round $round stopped: $stopped"
+    puts $handle "saved block: routing violations $violations; antenna nets $antennas ([expr {$round - 1}] rounds)"
+    close $handle
+    exit
 }
 puts "eco: $antennas antenna nets after $round rounds of repair"
-
-set handle [open $build/reports/11_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
 puts "eco: $violations routing violations, $antennas antenna nets"
 
 # ----------------------------------------------------------------------------

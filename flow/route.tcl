@@ -46,21 +46,33 @@ save_stage 10_route
 # A net still over its ratio on the detailed wires gets diodes. The fill is
 # taken out to make room for them and put back before the next route.
 # The clock trunks' nets are kept from repair by dont_touch, which also
-# stops a diode from joining them (ODB-0373); no repair follows here.
+# stops a diode from joining them (ODB-0373), and the non-default rules of
+# the clock nets stopped global routing in a repair round (GRT-0183). Both
+# are taken off, since no timing repair follows. A round that stops leaves
+# the block saved before it.
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isDoNotTouch]} {
         $net setDoNotTouch 0
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
     }
 }
 set antennas [check_antennas -report_file $build/reports/10_antennas_route.rpt]
 set round 0
 while {$antennas && $round < 2} {
     incr round
-    remove_fillers
-    repair_antennas ${cell_prefix}__diode_2 -iterations 1 -ratio_margin 10
-    filler_placement $fillers
-    global_connect
-    detailed_route {*}$route_options
+    if {[catch {
+        remove_fillers
+        repair_antennas ${cell_prefix}__diode_2 -iterations 1 -ratio_margin 10
+        filler_placement $fillers
+        global_connect
+        detailed_route {*}$route_options
+    } message]} {
+        puts "WARNING: antenna round $round stopped ($message); the block saved before it stands"
+        exit
+    }
+    save_stage 10_route
     set antennas [check_antennas -report_file $build/reports/10_antennas_route.rpt]
 }
 puts "antennas: $antennas nets after detailed route and $round rounds of repair"

@@ -21,6 +21,10 @@ r05    4c1b33b   clock trees and        -1.051     -14.3       +0.016 / +0.038  
 r06    4c1b33b   global route           -1.051     -14.3       +0.016 / +0.038      11,149    none   51%
 r07    4c1b33b   final database and     -0.964     -20.5       -0.095 / -0.034      0         0      51%
                  GDS, no antenna repair
+r08    4c1b33b   repair on the routed   -16.983    -988.4      -0.711 / -0.278      not read  0      not read
+                 block, failed
+r09    4c1b33b   detailed route, long   -0.816     -11.6       -0.064 / -0.055      0         0      not read
+                 clock leaves split
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -34,4 +38,9 @@ database, estimated from placement; global routing stopped before its own repair
 Run r07 used the RTL of commit ``4c1b33b`` with the flow of commit ``d748ca0`` and the route stage of the commit
 that records it. Its slack is sign-off's on the final database (the ss figure in the hold column is a removal
 check; hold at tt is -0.065 ns), and its DRC column is sign-off's ``routing`` check (router markers, opens and
-shorts); the kit's DRC deck had not finished when the run was recorded, and LVS passed.
+shorts); the kit's DRC deck later found nine npc.2 markers in its GDS, and LVS passed.
+
+Run r08 ran the repair stage of the commit that records it on the detailed route of r07; its figures are those of
+the final stage on the repaired block, and its DRC column is the router's count. Run r09 used the clock tree stage
+of the commit that records it on r07's legal placement; its figures are those of the final stage on the detailed
+route before antenna repair, and its DRC column is the router's count.

@@ -15,7 +15,7 @@ counters. The datasheet is in `doc/`: the specification (`doc/specification.rst`
 The table below holds the specification's targets against the measured results, with the run and commit behind
 each figure. Runs are recorded in `runs/`; run r07 used the RTL of commit `4c1b33b` with the flow of commit `d748ca0`
 (its route stage as changed in the commit that records it); its final database is the detailed route without
-antenna repair. Clock figures are at ss_100C_1v60 on the final database with its extracted parasitics, and include
+antenna repair, and its final stage was run again at commit `6f42214`, which changes register names only. Clock figures are at ss_100C_1v60 on the final database with its extracted parasitics, and include
 the 0.14 ns of the clkbuf_8 that the constraints put on each clock pin.
 
 | Target | Specification | Measured | Run, commit |
@@ -36,9 +36,11 @@ the 0.14 ns of the clkbuf_8 that the constraints put on each clock pin.
 | DRC, the kit's deck on the GDS | no marker | 9 npc.2 markers where an `and2_0` abuts another cell (sign-off `drc`, 3,736 s); LVS passes | r07 final database, whole sign-off run |
 | Antenna | no net over its ratio | 217 nets; antenna repair after detailed routing was stopped for time (sign-off `antenna`) | r07 final database |
 | Idle standard-cell power | 15% of full load or less | 13.09% (7.58 mW idle, 57.91 mW in the workload's steady window), gate-level activity on the final netlist with flops switching 1 ns after their clock, extracted parasitics | r07 final database, `scripts/idle_power.sh` of `40206a8` |
-| Gate wake-up | within two core cycles of the FIFO going non-empty | 1 core edge on every link, gate-level on the final netlist; enable slack +4.26 ns or more at every gate, extracted parasitics | r07 final database, `scripts/wake_up.sh` |
+| Gate wake-up | within two core cycles of the FIFO going non-empty | 1 core edge on every link, gate-level on the final netlist; enable slack +4.26 ns or more at every gate, extracted parasitics | r07 final database, `scripts/wake_up.sh` of `40206a8` |
+| Scan shift through every chain | every chain shifts its pattern | 8 of 8 chains, 500 bits each (16,825 flops) | r07 final netlist, `scripts/scan_shift.py` of `a1218bd` |
+| Control outputs after reset, four-state | none unknown | none unknown for 400 core cycles (`scripts/reset_x.sh`, RTL) | `4c1b33b` |
 | Slew and capacitance | Liberty's and the constraints' limits | 441 slew and 70 capacitance misses at ss_100C_1v60 (sign-off `electrical`) | r07 final database |
-| Static IR drop | 3% per rail or less | not measured: sign-off `power` stopped on parasitics that do not fit five record port nets | r07 final database |
+| Static IR drop | 3% per rail or less | 1.15% (18.4 mV) on VPWR and on VGND, at 80.9 mW of total power with the SRAMs as their Liberty states (sign-off `ir`, `power`) | r07 final database, final stage of `6f42214` |
 
 ## Status
 
@@ -49,19 +51,27 @@ regional clock in its column, the clock trunks of the trunk plan with local tree
 setup and hold in both modes, global routing with repair and antenna diodes, detailed routing with fill, the final
 database with one extraction per corner, and the GDS.
 
-Run r07 is the first routed block. Global routing ends without overflow, since the link FIFO words are no longer
-moved into the 150 um upper band, and detailed routing ends with no violations after 25 rounds (1 h 36 min on
-fourteen threads). Its antenna rounds were stopped once the block was saved, to leave time for the final database and the sign-off
-checks, so the final database is the detailed route without antenna repair. The sign-off checks were run on it in
-groups, each with its own `--out`, not as one whole run: `size`, `structure`, `equiv`, `rtl`, `crossings`,
-`gatesim`, `placement`, `macros`, `grid`, `routing`, `corners` and `lvs` (the SRAMs as black boxes) pass; `antenna`, `slack`, `electrical`,
-`clocks`, `parasitics` and `power` (with `ir` behind it) fail, and `signoff/pending` lists each with its figure and
-cause. The whole run in both modes then completed on copies of the same files in 62 minutes, with the same
-verdicts, and `drc` failing on nine npc.2 markers where an `and2_0` abuts another cell (`runs/r07_routing.rst`).
-Of the project's own scripts on the final database, idle power (13.09%) and wake-up (one edge) pass, the clock
-report misses every latency target, and the scan shift simulation passes on all eight chains. The repair stage on
-the routed block (`flow/eco.tcl`, `make eco`) is now in the chain to the final database, and has not yet given a
-final database.
+Run r07 is the routed block that the final database comes from. Global routing ends without overflow and
+detailed routing with no violations after 25 rounds (1 h 36 min on fourteen threads); its antenna rounds were
+stopped once the block was saved, so the final database is the detailed route without antenna repair. The final
+stage was run again on it at commit `6f42214`, which renames the registers that synthesis had named after the
+record and AHB read port nets, so that all port nets keep their parasitics. The whole sign-off run in both modes,
+`signoff run signoff/boerne_hpu.toml --record`, ran on that final database and its GDS: `parasitics`, `power` and
+`ir` now pass with the rest, `antenna`, `slack`, `electrical` and `clocks` stay open, and `drc` had not finished
+when this was written (`runs/r07_routing.rst`, `signoff/pending`). Of the project's own scripts on it, idle power
+(13.09%) and
+wake-up (one edge) pass, the clock report misses every latency target, and the scan shift simulation passes on all
+eight chains.
+
+Run r08 repaired the routed block (`flow/eco.tcl`): it routed clean, but the incremental global route ended
+congested and about 120 rerouted nets took detours of up to 1.7 mm, so setup fell to -16.98 ns
+(`runs/r08_routed_repair.rst`). The repair stage is therefore not in the chain. Run r09 splits every clock leaf that
+spans more than 150 um of wire among copies of its buffer, which took the register clock pins over 0.4 ns at
+ss_100C_1v60 from 5,218 to 76 on the clock-tree database. On its detailed route, before antenna repair, sign-off
+found 658 register clock pins over the 150 ps clock slew limit at tt_025C_1v80 (r07: 8,644) and setup -0.816 ns
+(TNS -11.59 ns, r07: -0.964 ns and -20.47 ns), with hold misses on 32 endpoints (r07: 10); its antenna round
+stopped (`runs/r09_clock_leaves.rst`). The flow's clock tree stage is r09's; its final database and sign-off run are not
+yet made, so the figures in the table are r07's.
 
 The clock trees miss their latency targets. At ss_100C_1v60 every buffer costs 0.3 ns or more, the regional gates
 see the clock at 1.8 to 2.6 ns, and balance brings every region towards the latest, at 3.63 to 4.30 ns on the final
@@ -109,7 +119,7 @@ an empty `HOME` it passed in about 20 minutes on this machine's 15 cores. Other 
 | `make synth`, `make global_place`, `make place` | the flow up to that stage, databases in `build/boerne_hpu/` |
 | `make tree`, `make cts` | clock trunks and local trees, then latency balance and repair in both modes |
 | `make global_route`, `make route` | global and detailed routing |
-| `make eco` | repair on the routed block with parasitics extracted in a session of their own |
+| `make eco` | repair on the routed block with parasitics extracted in a session of their own (not in the chain to the final database, see run r08) |
 | `make final`, `make gds`, `make views` | the final database, netlist and parasitics, the GDS, and a timing view for each corner |
 | `make signoff` | everything to GDS and views, the sign-off command and the project's own scripts |
 | `make measure` | utilization, clock report, idle power and wake-up |

@@ -184,6 +184,34 @@ from the engine side (seven cells from the clock port) to the link side (nine ce
 switching 1 ns after their clock, all eight chains pass on this run's final netlist (271 s). The idle power and
 wake-up simulations had the same race; with the delay they read 13.09% and one edge on every link.
 
+Final stage again and the recorded run
+---------------------------------------
+
+The final stage ran again on the same detailed route at commit ``6f42214`` (271 s), with the renamed registers;
+slack and the clock figures are unchanged, and the SPEF reader gave no warning. ``signoff run
+signoff/boerne_hpu.toml --record`` then ran on it in both modes and took 70 minutes (the DRC deck 62). The first
+attempt was stopped by the kernel's out-of-memory killer while another run routed beside it.
+
+=============  ==========  =============================================================================
+Check          Verdict     Figure
+=============  ==========  =============================================================================
+parasitics     pass        every loaded net extracted
+power          pass        80.9 mW in the workload, the SRAMs as their Liberty states
+ir             pass        1.15% (18.4 mV) on VPWR and on VGND, fed at the 54 points of each rail
+drc            open        the same nine npc.2 markers (3,743 s)
+lvs            pass        (1,826 s)
+antenna,       open        as in the table above
+slack,
+electrical,
+clocks
+record         fail        the pending row for it was still in place when the run read the list; the
+                           run wrote ``runs/signoff.csv``
+=============  ==========  =============================================================================
+
+The verdict was ``SIGNOFF FAIL`` with 24 checks passed. On this database the scripts gave idle power 13.09%
+(7.58 mW against 57.91 mW), one core edge of wake-up on every link, all eight scan chains shifting (335 s), and
+the clock figures of the table above.
+
 Open after this run
 -------------------
 

@@ -33,7 +33,7 @@ the 0.14 ns of the clkbuf_8 that the constraints put on each clock pin.
 | Hold and removal, func and shift | 0 ns | hold -0.065 ns tt, -0.034 ns ff on 10 endpoints in both modes; removal -0.095 ns ss on 6 endpoints in func (sign-off `slack`) | r07 final database |
 | Global route overflow, met1 to met4 | none | none after 19 rounds | r07 |
 | Detailed route violations, opens and shorts | none | none (sign-off `routing`) | r07 final database |
-| DRC, the kit's deck on the GDS | no marker | 9 npc.2 markers where an `and2_0` abuts another cell (sign-off `drc`, 3,736 s); LVS passes | r07 final database, whole sign-off run |
+| DRC, the kit's deck on the GDS | no marker | 9 npc.2 markers where an `and2_0` abuts another cell (sign-off `drc`, 3,743 s); LVS passes | r07 final database, final stage of `6f42214`, whole recorded sign-off run |
 | Antenna | no net over its ratio | 217 nets; antenna repair after detailed routing was stopped for time (sign-off `antenna`) | r07 final database |
 | Idle standard-cell power | 15% of full load or less | 13.09% (7.58 mW idle, 57.91 mW in the workload's steady window), gate-level activity on the final netlist with flops switching 1 ns after their clock, extracted parasitics | r07 final database, `scripts/idle_power.sh` of `40206a8` |
 | Gate wake-up | within two core cycles of the FIFO going non-empty | 1 core edge on every link, gate-level on the final netlist; enable slack +4.26 ns or more at every gate, extracted parasitics | r07 final database, `scripts/wake_up.sh` of `40206a8` |
@@ -56,9 +56,10 @@ detailed routing with no violations after 25 rounds (1 h 36 min on fourteen thre
 stopped once the block was saved, so the final database is the detailed route without antenna repair. The final
 stage was run again on it at commit `6f42214`, which renames the registers that synthesis had named after the
 record and AHB read port nets, so that all port nets keep their parasitics. The whole sign-off run in both modes,
-`signoff run signoff/boerne_hpu.toml --record`, ran on that final database and its GDS: `parasitics`, `power` and
-`ir` now pass with the rest, `antenna`, `slack`, `electrical` and `clocks` stay open, and `drc` had not finished
-when this was written (`runs/r07_routing.rst`, `signoff/pending`). Of the project's own scripts on it, idle power
+`signoff run signoff/boerne_hpu.toml --record`, ran on that final database and its GDS in 70 minutes and ended
+`SIGNOFF FAIL` with 24 checks passed, `parasitics`, `power` and `ir` among them. `antenna`, `drc` (nine npc.2
+markers), `slack`, `electrical` and `clocks` stay open under `signoff/pending`, and `record` failed only on a
+pending row for it that was removed during the run; it wrote `runs/signoff.csv` (`runs/r07_routing.rst`). Of the project's own scripts on it, idle power
 (13.09%) and
 wake-up (one edge) pass, the clock report misses every latency target, and the scan shift simulation passes on all
 eight chains.

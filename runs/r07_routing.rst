@@ -189,7 +189,7 @@ Final stage again and the recorded run
 
 The final stage ran again on the same detailed route at commit ``6f42214`` (271 s), with the renamed registers;
 slack and the clock figures are unchanged, and the SPEF reader gave no warning. ``signoff run
-signoff/boerne_hpu.toml --record`` then ran on it in both modes and took 70 minutes (the DRC deck 62). The first
+signoff/boerne_hpu.toml --record`` then ran on it in both modes and took 65 minutes, ``drc`` ending last. The first
 attempt was stopped by the kernel's out-of-memory killer while another run routed beside it.
 
 =============  ==========  =============================================================================

@@ -56,7 +56,7 @@ detailed routing with no violations after 25 rounds (1 h 36 min on fourteen thre
 stopped once the block was saved, so the final database is the detailed route without antenna repair. The final
 stage was run again on it at commit `6f42214`, which renames the registers that synthesis had named after the
 record and AHB read port nets, so that all port nets keep their parasitics. The whole sign-off run in both modes,
-`signoff run signoff/boerne_hpu.toml --record`, ran on that final database and its GDS in 70 minutes and ended
+`signoff run signoff/boerne_hpu.toml --record`, ran on that final database and its GDS in 65 minutes and ended
 `SIGNOFF FAIL` with 24 checks passed, `parasitics`, `power` and `ir` among them. `antenna`, `drc` (nine npc.2
 markers), `slack`, `electrical` and `clocks` stay open under `signoff/pending`, and `record` failed only on a
 pending row for it that was removed during the run; it wrote `runs/signoff.csv` (`runs/r07_routing.rst`). Of the project's own scripts on it, idle power

@@ -96,6 +96,9 @@ $(BUILD)/lib/%_slow.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib | $(BUI
 $(BUILD)/lib/%_fast.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib | $(BUILD)/lib
 	sed -e '/max_transition *: *0\.04 *;/d' -e '1s/_lib *)/_fast_lib)/' $< > $@
 
+$(BUILD)/lib/%_typical.lib: $(KIT)/sky130_sram_macros/lib/%_TT_1p8V_25C.lib | $(BUILD)/lib
+	sed -e '/max_transition *: *0\.04 *;/d' -e '1s/_lib *)/_typical_lib)/' $< > $@
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -146,7 +149,11 @@ final:         $(BUILD)/6_final.odb
 gds:           $(BUILD)/6_final.gds
 views:         $(VIEWS)
 
-$(eval $(call stamp,global_route,$(BUILD)/9_cts.odb flow/global_route.tcl $(LIBRARY) $(SDC)))
+# From global routing on, repair also sees the typical corner, which sign-off
+# times too.
+ROUTE_LIBS := $(foreach macro,$(MACROS),$(BUILD)/lib/$(macro)_typical.lib)
+
+$(eval $(call stamp,global_route,$(BUILD)/9_cts.odb flow/global_route.tcl flow/global_route_shift.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
 $(eval $(call stamp,route,$(BUILD)/10_global_route.odb flow/route.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,eco,$(BUILD)/10_route.odb flow/extract.tcl flow/eco.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,final,$(BUILD)/10_route.odb flow/finish.tcl $(LIBRARY) $(SDC)))
@@ -155,6 +162,7 @@ $(eval $(call stamp,views,$(FINAL) flow/views.tcl $(LIBRARY) $(SDC)))
 
 $(BUILD)/10_global_route.odb: $(BUILD)/stamps/global_route
 	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
+	$(call run,global_route_shift,$(OPENROAD) flow/global_route_shift.tcl)
 
 $(BUILD)/10_route.odb: $(BUILD)/stamps/route
 	$(call run,route,$(OPENROAD) flow/route.tcl)

@@ -335,7 +335,9 @@ puts "local trees: $buffers buffers on [llength $roots] roots"
 # A leaf whose sinks spread over more than a leaf's span of wire gives them
 # slow edges. Its sinks are split across the longer side of their box into
 # compact groups, and each group gets a copy of the leaf buffer beside it on
-# the same branch, which keeps the number of levels.
+# the same branch, which keeps the number of levels. Sinks count where their
+# pins are, so that an SRAM's two clock pins count at their own edges of the
+# macro and not both at its origin.
 proc split_loads {loads span} {
     if {[llength $loads] <= 1} {
         return [list $loads]
@@ -353,6 +355,15 @@ proc split_loads {loads span} {
                    [split_loads [lrange $sorted $half end] $span]]
 }
 
+# The load nearest the middle of a group: {distance x y}
+proc nearest_load {group} {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    return [lindex [lsort -integer -index 0 [lmap load $group {
+        list [expr {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)}] [lindex $load 0] [lindex $load 1]
+    }]] 0]
+}
+
 set leaf_span [ord::microns_to_dbu 150.0]
 set leaf_master [[ord::get_db] findMaster $leaf_buffer]
 set copies 0
@@ -368,7 +379,7 @@ foreach net [$block getNets] {
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
+            lassign [pin_location $iterm] x y
             lappend loads [list $x $y $iterm]
         }
     }
@@ -376,12 +387,13 @@ foreach net [$block getNets] {
     if {[llength $groups] < 2} {
         continue
     }
+    # The leaf buffer keeps the first group and moves beside it: left at
+    # the middle of the whole leaf, it stood up to 600 um from its sinks on
+    # run r09's final database, whose worst clock slews it gave.
+    set nearest [nearest_load [lindex $groups 0]]
+    [$driver getInst] setLocation [lindex $nearest 1] [lindex $nearest 2]
     foreach group [lrange $groups 1 end] {
-        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-        set nearest [lindex [lsort -integer -index 0 [lmap load $group {
-            list [expr {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)}] [lindex $load 0] [lindex $load 1]
-        }]] 0]
+        set nearest [nearest_load $group]
         set name "[$net getName]_copy_$copies"
         set buffer [odb::dbInst_create $block $leaf_master $name]
         set branch [odb::dbNet_create $block ${name}_net]

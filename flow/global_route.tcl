@@ -6,7 +6,30 @@
 source flow/lib.tcl
 
 set ::clock_tree_built 1
+
+# Sign-off times the typical corner too, and run r09's detailed route missed
+# hold by most there (-0.109 ns at tt_025C_1v80 against -0.055 ns at
+# ff_n40C_1v95), where the slow and fast corners that the earlier stages
+# repair showed none. From here on repair sees all three.
+lappend corners typical tt_025C_1v80 nom
 open_stage 9_cts
+
+# An and2_0 beside most other cells breaks the kit's npc.2 rule, since its
+# nitride cut is taller than theirs (nine markers on run r07's GDS). Every
+# one becomes an and2_1, which has the same outline and pins, ahead of
+# routing, and repair may not choose it again.
+set swapped 0
+set and2_1 [[ord::get_db] findMaster ${cell_prefix}__and2_1]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "${cell_prefix}__and2_0"} {
+        $inst swapMaster $and2_1
+        incr swapped
+    }
+}
+set_dont_use [get_lib_cells */${cell_prefix}__and2_0]
+puts "global route: $swapped and2_0 cells swapped for and2_1"
+
+set route_hold_margin 0.1
 
 proc report_slack {name} {
     set summary {}
@@ -48,16 +71,26 @@ set before [report_slack "before repair"]
 # kept slews of up to 8.6 ns and their limits went unchecked. The two ports
 # are set free while repair mends slew, capacitance and fanout, and held
 # again for timing repair.
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+#
+# Repair keeps a fifth of each limit in hand, since run r09's detailed
+# routes ended with 347 slew and 67 capacitance misses at sign-off.
+proc repair_electrical {} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design -slew_margin 20 -cap_margin 20
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_design.rpt
 
+# Setup repair takes every violating endpoint, not only the worst: run r09
+# left 39 endpoints failing on its detailed route. Hold repair keeps a wider
+# margin here than before the routes, because r09's detailed routes lost up
+# to 0.1 ns of hold against the global routes' estimate.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 0
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_timing.rpt
@@ -69,6 +102,15 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # routes run longer than the global ones.
 set antennas_before [check_antennas -report_file $build/reports/10_antennas_before.rpt]
 repair_antennas ${cell_prefix}__diode_2 -iterations 5 -ratio_margin 30
+
+# Diodes load their nets: on run r09's global routes, up to eight diodes on
+# one net took its slew to 2.13 ns against 1.5 ns. Slew and capacitance are
+# mended once more after them.
+estimate_parasitics -global_routing
+repair_electrical
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_antennas.rpt
 set antennas_after [check_antennas -report_file $build/reports/10_antennas_after.rpt]
 puts "antennas: $antennas_before nets before repair, $antennas_after after"
 check_placement -verbose

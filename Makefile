@@ -153,7 +153,7 @@ views:         $(VIEWS)
 # times too.
 ROUTE_LIBS := $(foreach macro,$(MACROS),$(BUILD)/lib/$(macro)_typical.lib)
 
-$(eval $(call stamp,global_route,$(BUILD)/9_cts.odb flow/global_route.tcl flow/global_route_shift.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
+$(eval $(call stamp,global_route,$(BUILD)/9_cts.odb flow/global_route.tcl flow/global_route_shift.tcl flow/global_route_hold.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
 $(eval $(call stamp,route,$(BUILD)/10_global_route.odb flow/route.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,eco,$(BUILD)/10_route.odb flow/extract.tcl flow/eco.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,final,$(BUILD)/10_route.odb flow/finish.tcl $(LIBRARY) $(SDC)))
@@ -163,6 +163,7 @@ $(eval $(call stamp,views,$(FINAL) flow/views.tcl $(LIBRARY) $(SDC)))
 $(BUILD)/10_global_route.odb: $(BUILD)/stamps/global_route
 	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
 	$(call run,global_route_shift,$(OPENROAD) flow/global_route_shift.tcl)
+	$(call run,global_route_hold,$(OPENROAD) flow/global_route_hold.tcl)
 
 $(BUILD)/10_route.odb: $(BUILD)/stamps/route
 	$(call run,route,$(OPENROAD) flow/route.tcl)

@@ -20,11 +20,15 @@ r05    4c1b33b   clock trees and        -1.051     -14.3       +0.016 / +0.038  
                  repair
 r06    4c1b33b   global route           -1.051     -14.3       +0.016 / +0.038      11,149    none   51%
 r07    4c1b33b   final database and     -0.964     -20.5       -0.095 / -0.034      0         0      51%
-                 GDS, no antenna repair
+                 GDS, no antenna
+                 repair
 r08    4c1b33b   repair on the routed   -16.983    -988.4      -0.711 / -0.278      not read  0      not read
                  block, failed
 r09    4c1b33b   detailed route, long   -0.816     -11.6       -0.064 / -0.055      0         0      not read
                  clock leaves split
+r10    4c1b33b   detailed route, port   -0.453     -1.1        -0.021 / -0.010      0         0      52%
+                 registers and useful                          (tt / ff)
+                 skew, typical corner
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -43,4 +47,7 @@ shorts); the kit's DRC deck later found nine npc.2 markers in its GDS, and LVS p
 Run r08 ran the repair stage of the commit that records it on the detailed route of r07; its figures are those of
 the final stage on the repaired block, and its DRC column is the router's count. Run r09 used the clock tree stage
 of the commit that records it on r07's legal placement; its figures are those of the final stage on the detailed
-route before antenna repair, and its DRC column is the router's count.
+route before antenna repair, and its DRC column is the router's count. Run r10 used the flow of commits ``eab1383``
+and ``e6e2296``; its figures are sign-off's on the final stage of a copy of its detailed route taken before the
+antenna rounds, its hold column gives tt and ff (ss hold is met), its DRC column is sign-off's ``routing`` check,
+and its utilization is the global route stage's.

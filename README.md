@@ -8,15 +8,19 @@ macros, clocked at 75 MHz on a regionally gated clock trunk, with an AHB-Lite po
 counters. The datasheet is in `doc/`: the specification (`doc/specification.rst`), the interface
 (`doc/interface.rst`) and the review table (`doc/design_review.rst`).
 
-![Routed block, run r07: met1 green, met2 orange, met3 light blue, met4 dark blue](runs/r07_routed.png)
+![Routed block, run r10: met1 green, met2 orange, met3 light blue, met4 dark blue](runs/r10_routed.png)
 
 ## Targets and results
 
 The table below holds the specification's targets against the measured results, with the run and commit behind
-each figure. Runs are recorded in `runs/`; run r07 used the RTL of commit `4c1b33b` with the flow of commit `d748ca0`
-(its route stage as changed in the commit that records it); its final database is the detailed route without
-antenna repair, and its final stage was run again at commit `6f42214`, which changes register names only. Clock figures are at ss_100C_1v60 on the final database with its extracted parasitics, and include
-the 0.14 ns of the clkbuf_8 that the constraints put on each clock pin.
+each figure. Runs are recorded in `runs/`. Run r10 used the RTL of commit `4c1b33b` with the flow of commits
+`eab1383` and `e6e2296`; its figures come from a copy of its detailed route taken before the antenna rounds and
+taken through the final stage, the GDS and the sign-off groups named in each row (`runs/r10_port_registers.rst`).
+Run r07 used the same RTL with the flow of commit `d748ca0`; its final database is the detailed route without
+antenna repair, its final stage was run again at commit `6f42214`, which changes register names only, and the whole
+recorded sign-off run in both modes ran on it. Figures that r10 did not measure again are r07's. Clock figures are
+at ss_100C_1v60 on the final database with its extracted parasitics, and include the 0.14 ns of the clkbuf_8 that
+the constraints put on each clock pin.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -25,21 +29,22 @@ the 0.14 ns of the clkbuf_8 that the constraints put on each clock pin.
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off `mutants`, `4c1b33b` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | sign-off `coverage`, `4c1b33b` |
 | Starting utilization | 46% | 46.01% (`scripts/utilization.tcl`) | r07, `d748ca0` |
-| clk_core insertion, skew, every gate open | 3.5 ns, 0.7 ns | 4.977 ns, 1.440 ns: missed (4.555 ns, 0.972 ns on the clock-tree database) | r07 final database, `scripts/clock_report.tcl` |
-| clk_core insertion, skew, one region open alone | 3.5 ns, 0.7 ns | 4.436 to 4.977 ns, 0.879 to 1.420 ns: missed | r07 final database |
-| Region mean clk_core latency | within 0.25 ns of the trunk plan (2.8 ns) | 3.632 to 4.295 ns: missed | r07 final database |
-| clk_col insertion, skew | 3.0 ns, 0.6 ns | 4.025 ns, 1.885 ns: missed | r07 final database |
-| Setup, ss_100C_1v60, func | 0 ns | -0.964 ns, 44 endpoints, TNS -20.47 ns (sign-off `slack`); -1.313 ns on global routes | r07 final database |
-| Hold and removal, func and shift | 0 ns | hold -0.065 ns tt, -0.034 ns ff on 10 endpoints in both modes; removal -0.095 ns ss on 6 endpoints in func (sign-off `slack`) | r07 final database |
-| Global route overflow, met1 to met4 | none | none after 19 rounds | r07 |
-| Detailed route violations, opens and shorts | none | none (sign-off `routing`) | r07 final database |
+| clk_core insertion, skew, every gate open | 3.5 ns, 0.7 ns | 4.965 ns, 1.559 ns: missed (r07: 4.977 ns, 1.440 ns) | r10 final stage of the detailed route, `scripts/clock_report.tcl` |
+| clk_core insertion, skew, one region open alone | 3.5 ns, 0.7 ns | 4.673 to 4.965 ns, 0.978 to 1.269 ns: missed | r10 final stage of the detailed route |
+| Region mean clk_core latency | within 0.25 ns of the trunk plan (2.8 ns) | 3.709 to 4.303 ns: missed | r10 final stage of the detailed route |
+| clk_col insertion, skew | 3.0 ns, 0.6 ns | 4.375 ns, 2.167 ns: missed (r07: 4.025 ns, 1.885 ns) | r10 final stage of the detailed route |
+| Clock slew at tt_025C_1v80, port skew | 150 ps; port registers within 3% of the period or 0.5 ns of their clock's mean | 407 of 16,825 clock pins over, worst 206.3 ps; port skew met in func (clk_core 0.474 ns, clk_col 0.386 ns), clk_col 1.643 ns against 1.5 ns in shift on 25 registers on scan paths (sign-off `clocks`; r07: 8,644 pins, 776.5 ps) | r10 final stage of the detailed route |
+| Setup, ss_100C_1v60, func | 0 ns | -0.453 ns, 7 endpoints, TNS -1.108 ns (sign-off `slack`); -0.623 ns on global routes (r07: -0.964 ns, 44 endpoints) | r10 final stage of the detailed route |
+| Hold and removal, func and shift | 0 ns | hold -0.021 ns tt, -0.010 ns ff on 2 scan paths in both modes; removal and output hold met (sign-off `slack`) | r10 final stage of the detailed route |
+| Global route overflow, met1 to met4 | none | none | r10 |
+| Detailed route violations, opens and shorts | none | none after 27 rounds (sign-off `routing`) | r10 final stage of the detailed route |
 | DRC, the kit's deck on the GDS | no marker | 9 npc.2 markers where an `and2_0` abuts another cell (sign-off `drc`, 3,743 s); LVS passes | r07 final database, final stage of `6f42214`, whole recorded sign-off run |
-| Antenna | no net over its ratio | 217 nets; antenna repair after detailed routing was stopped for time (sign-off `antenna`) | r07 final database |
+| Antenna | no net over its ratio | 224 nets on the detailed route before the antenna rounds (sign-off `antenna`); r07's final database: 217 | r10 final stage of the detailed route |
 | Idle standard-cell power | 15% of full load or less | 13.09% (7.58 mW idle, 57.91 mW in the workload's steady window), gate-level activity on the final netlist with flops switching 1 ns after their clock, extracted parasitics | r07 final database, `scripts/idle_power.sh` of `40206a8` |
 | Gate wake-up | within two core cycles of the FIFO going non-empty | 1 core edge on every link, gate-level on the final netlist; enable slack +4.26 ns or more at every gate, extracted parasitics | r07 final database, `scripts/wake_up.sh` of `40206a8` |
 | Scan shift through every chain | every chain shifts its pattern | 8 of 8 chains, 500 bits each (16,825 flops) | r07 final netlist, `scripts/scan_shift.py` of `a1218bd` |
 | Control outputs after reset, four-state | none unknown | none unknown for 400 core cycles (`scripts/reset_x.sh`, RTL) | `4c1b33b` |
-| Slew and capacitance | Liberty's and the constraints' limits | 441 slew and 70 capacitance misses at ss_100C_1v60 (sign-off `electrical`) | r07 final database |
+| Slew and capacitance | Liberty's and the constraints' limits | 1 slew miss (1.596 ns against 1.5 ns) and 10 capacitance misses on SRAM read data pins (76.5 fF against 27.6 fF) at ss_100C_1v60 (sign-off `electrical`; r07: 441 and 70) | r10 final stage of the detailed route |
 | Static IR drop | 3% per rail or less | 1.15% (18.4 mV) on VPWR and on VGND, at 80.9 mW of total power with the SRAMs as their Liberty states (sign-off `ir`, `power`) | r07 final database, final stage of `6f42214` |
 
 ## Status
@@ -71,13 +76,22 @@ spans more than 150 um of wire among copies of its buffer, which took the regist
 ss_100C_1v60 from 5,218 to 76 on the clock-tree database. On its detailed route, before antenna repair, sign-off
 found 658 register clock pins over the 150 ps clock slew limit at tt_025C_1v80 (r07: 8,644) and setup -0.816 ns
 (TNS -11.59 ns, r07: -0.964 ns and -20.47 ns), with hold misses on 32 endpoints (r07: 10); its antenna round
-stopped (`runs/r09_clock_leaves.rst`). The flow's clock tree stage is r09's; its final database and sign-off run are not
-yet made, so the figures in the table are r07's.
+stopped (`runs/r09_clock_leaves.rst`).
+
+Run r10 moves each split leaf's buffer beside its sinks, delays the clk_col port registers that come early and
+the registers that miss setup after balance, repairs at the typical corner too from global routing on, swaps every
+`and2_0` for an `and2_1` before routing, and repairs hold of both modes in sessions of their own after global
+routing (`runs/r10_port_registers.rst`). Detailed routing ended with no violations after 27 rounds. On a copy of
+its detailed route before the antenna rounds, sign-off found setup -0.453 ns on 7 endpoints (TNS -1.108 ns), hold
+-0.021 ns on 2 scan paths, 1 slew and 10 capacitance misses, 407 clock pins over the clock slew limit (worst
+206.3 ps), port skew met in func and missed in shift on clk_col (1.643 ns against 1.5 ns), and 224 antenna nets;
+parasitics and routing pass. The DRC deck and LVS on that copy's GDS and the route stage's antenna rounds had not
+ended when this was written, so the DRC row is still r07's.
 
 The clock trees miss their latency targets. At ss_100C_1v60 every buffer costs 0.3 ns or more, the regional gates
-see the clock at 1.8 to 2.6 ns, and balance brings every region towards the latest, at 3.63 to 4.30 ns on the final
-database against the plan's 2.8 ns. Setup misses by 0.96 ns on the merger's buffer heads to the engine's hit
-registers, the link pipes' output registers and the walk curve addresses.
+see the clock at 1.8 to 2.6 ns, and balance brings every region towards the latest, at 3.71 to 4.30 ns on r10's
+final stage against the plan's 2.8 ns. Setup misses by 0.45 ns on the merger's buffer heads to the engine's hit
+register.
 
 RTL is frozen at commit `4c1b33b`. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -119,7 +133,7 @@ an empty `HOME` it passed in about 20 minutes on this machine's 15 cores. Other 
 | `make test` | builds the bench and runs every run |
 | `make synth`, `make global_place`, `make place` | the flow up to that stage, databases in `build/boerne_hpu/` |
 | `make tree`, `make cts` | clock trunks and local trees, then latency balance and repair in both modes |
-| `make global_route`, `make route` | global and detailed routing |
+| `make global_route`, `make route` | global routing with repair at three corners, then hold repair of shift and functional mode in sessions of their own; detailed routing with antenna rounds |
 | `make eco` | repair on the routed block with parasitics extracted in a session of their own (not in the chain to the final database, see run r08) |
 | `make final`, `make gds`, `make views` | the final database, netlist and parasitics, the GDS, and a timing view for each corner |
 | `make signoff` | everything to GDS and views, the sign-off command and the project's own scripts |

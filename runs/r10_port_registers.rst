@@ -105,3 +105,16 @@ paths from link 7's pipe to the merger's buffer 6. The one slew miss is ``g_link
 1.596 ns, and the capacitance misses are SRAM read data pins of port 1 (up to 76.5 fF against 27.6 fF). In shift
 mode the clk_col port registers on the scan ports, which the balance did not take, stand up to 1.64 ns before the
 mean.
+
+Antenna rounds and decks
+------------------------
+
+The route stage's first antenna round (diodes against a ratio 10% below the limit, then detailed routing again)
+took about 55 minutes and brought the antenna nets on the router's own check from 224 to 32. A copy of the block
+that the round saved went through the final stage, and ``signoff run --only antenna,routing`` found 32 nets, the
+worst a side-area ratio of 3,399 against 400 on met3 (``net23134``). The second round was still running when this
+record was written.
+
+LVS passed on the GDS of the copy taken before the antenna rounds (1,773 s, SRAMs as the kit's black boxes), and the
+scan shift simulation (``scripts/scan_shift.py``) passed on its netlist on all eight chains. The kit's DRC deck on
+that GDS had not ended when this record was written.

@@ -38,11 +38,11 @@ the constraints put on each clock pin.
 | Hold and removal, func and shift | 0 ns | hold -0.021 ns tt, -0.010 ns ff on 2 scan paths in both modes; removal and output hold met (sign-off `slack`) | r10 final stage of the detailed route |
 | Global route overflow, met1 to met4 | none | none | r10 |
 | Detailed route violations, opens and shorts | none | none after 27 rounds (sign-off `routing`) | r10 final stage of the detailed route |
-| DRC, the kit's deck on the GDS | no marker | 9 npc.2 markers where an `and2_0` abuts another cell (sign-off `drc`, 3,743 s); LVS passes | r07 final database, final stage of `6f42214`, whole recorded sign-off run |
-| Antenna | no net over its ratio | 224 nets on the detailed route before the antenna rounds (sign-off `antenna`); r07's final database: 217 | r10 final stage of the detailed route |
+| DRC, the kit's deck on the GDS | no marker | 9 npc.2 markers where an `and2_0` abuts another cell (sign-off `drc`, 3,743 s); LVS passes on the GDS of r07 and of r10 | r07 final database, final stage of `6f42214`, whole recorded sign-off run |
+| Antenna | no net over its ratio | 32 nets after the route stage's first antenna round (worst side-area ratio 3,399 against 400 on met3), 224 before it (sign-off `antenna`); r07's final database: 217 | r10 final stage of the block saved after the first antenna round, and of the detailed route |
 | Idle standard-cell power | 15% of full load or less | 13.09% (7.58 mW idle, 57.91 mW in the workload's steady window), gate-level activity on the final netlist with flops switching 1 ns after their clock, extracted parasitics | r07 final database, `scripts/idle_power.sh` of `40206a8` |
 | Gate wake-up | within two core cycles of the FIFO going non-empty | 1 core edge on every link, gate-level on the final netlist; enable slack +4.26 ns or more at every gate, extracted parasitics | r07 final database, `scripts/wake_up.sh` of `40206a8` |
-| Scan shift through every chain | every chain shifts its pattern | 8 of 8 chains, 500 bits each (16,825 flops) | r07 final netlist, `scripts/scan_shift.py` of `a1218bd` |
+| Scan shift through every chain | every chain shifts its pattern | 8 of 8 chains, 500 bits each (16,825 flops) | r10 final stage of the detailed route, netlist; r07 final netlist; `scripts/scan_shift.py` of `a1218bd` |
 | Control outputs after reset, four-state | none unknown | none unknown for 400 core cycles (`scripts/reset_x.sh`, RTL) | `4c1b33b` |
 | Slew and capacitance | Liberty's and the constraints' limits | 1 slew miss (1.596 ns against 1.5 ns) and 10 capacitance misses on SRAM read data pins (76.5 fF against 27.6 fF) at ss_100C_1v60 (sign-off `electrical`; r07: 441 and 70) | r10 final stage of the detailed route |
 | Static IR drop | 3% per rail or less | 1.15% (18.4 mV) on VPWR and on VGND, at 80.9 mW of total power with the SRAMs as their Liberty states (sign-off `ir`, `power`) | r07 final database, final stage of `6f42214` |
@@ -85,8 +85,10 @@ routing (`runs/r10_port_registers.rst`). Detailed routing ended with no violatio
 its detailed route before the antenna rounds, sign-off found setup -0.453 ns on 7 endpoints (TNS -1.108 ns), hold
 -0.021 ns on 2 scan paths, 1 slew and 10 capacitance misses, 407 clock pins over the clock slew limit (worst
 206.3 ps), port skew met in func and missed in shift on clk_col (1.643 ns against 1.5 ns), and 224 antenna nets;
-parasitics and routing pass. The DRC deck and LVS on that copy's GDS and the route stage's antenna rounds had not
-ended when this was written, so the DRC row is still r07's.
+parasitics and routing pass; LVS passes on its GDS. The route stage's first antenna round left 32 antenna nets,
+measured by sign-off on the final stage of a copy of the block that the round saved. The route stage's second
+round and the DRC deck on r10's GDS had not ended when this was written, so the DRC row is still r07's and no
+final database of r10 is made by `make` yet.
 
 The clock trees miss their latency targets. At ss_100C_1v60 every buffer costs 0.3 ns or more, the regional gates
 see the clock at 1.8 to 2.6 ns, and balance brings every region towards the latest, at 3.71 to 4.30 ns on r10's
@@ -100,7 +102,7 @@ Known weaknesses of the bench are listed with the mutant survivors they leave: t
 that repeats an access while pending (both change only power), and the member store's same-word hold against an
 AHB write (no test aims a write at the word being read out). The Gray-step check on the link FIFO's write pointer
 only acts under metastability, which RTL simulation does not model, so no run shows it. The scan shift
-simulation passes on the final netlist of run r07 on all eight chains. The gate-level simulations give the clock
+simulation passes on the final netlists of runs r07 and r10 on all eight chains. The gate-level simulations give the clock
 buffers no delay, so flops and latches switch 1 ns after their clock there; without that, flops behind a shallower
 tree updated before those behind a deeper one sampled them, and the clk_core chains lost bits.
 

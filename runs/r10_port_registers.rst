@@ -118,3 +118,10 @@ record was written.
 LVS passed on the GDS of the copy taken before the antenna rounds (1,773 s, SRAMs as the kit's black boxes), and the
 scan shift simulation (``scripts/scan_shift.py``) passed on its netlist on all eight chains. The kit's DRC deck on
 that GDS had not ended when this record was written.
+
+The kit's DRC deck then passed on that GDS (3,461 s): the nine npc.2 markers of r07 are gone with the ``and2_0``
+cells. The same ``--only antenna,routing`` run on the block after the first antenna round found 10 met2 spacing
+markers on ``clk_core_tap_link1_net``, a clk_core trunk tap net: the round takes the trunk's non-default rule off
+(which had stopped global routing with GRT-0183 in runs r08 and r09), and the wires that it reroutes beside the
+wide trunk wires keep only the default spacing. The antenna rounds need another way past GRT-0183 that keeps the
+rule.

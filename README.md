@@ -37,8 +37,8 @@ the constraints put on each clock pin.
 | Setup, ss_100C_1v60, func | 0 ns | -0.453 ns, 7 endpoints, TNS -1.108 ns (sign-off `slack`); -0.623 ns on global routes (r07: -0.964 ns, 44 endpoints) | r10 final stage of the detailed route |
 | Hold and removal, func and shift | 0 ns | hold -0.021 ns tt, -0.010 ns ff on 2 scan paths in both modes; removal and output hold met (sign-off `slack`) | r10 final stage of the detailed route |
 | Global route overflow, met1 to met4 | none | none | r10 |
-| Detailed route violations, opens and shorts | none | none after 27 rounds (sign-off `routing`) | r10 final stage of the detailed route |
-| DRC, the kit's deck on the GDS | no marker | 9 npc.2 markers where an `and2_0` abuts another cell (sign-off `drc`, 3,743 s); LVS passes on the GDS of r07 and of r10 | r07 final database, final stage of `6f42214`, whole recorded sign-off run |
+| Detailed route violations, opens and shorts | none | none after 27 rounds (sign-off `routing`); after the first antenna round, 10 met2 spacing markers on the clk_core trunk tap net of link 1, whose non-default rule the round had taken off | r10 final stage of the detailed route, and of the block saved after the first antenna round |
+| DRC, the kit's deck on the GDS | no marker | no marker (sign-off `drc`, 3,461 s), LVS passes; r07's final database: 9 npc.2 markers where an `and2_0` abutted another cell | r10 final stage of the detailed route, GDS |
 | Antenna | no net over its ratio | 32 nets after the route stage's first antenna round (worst side-area ratio 3,399 against 400 on met3), 224 before it (sign-off `antenna`); r07's final database: 217 | r10 final stage of the block saved after the first antenna round, and of the detailed route |
 | Idle standard-cell power | 15% of full load or less | 13.09% (7.58 mW idle, 57.91 mW in the workload's steady window), gate-level activity on the final netlist with flops switching 1 ns after their clock, extracted parasitics | r07 final database, `scripts/idle_power.sh` of `40206a8` |
 | Gate wake-up | within two core cycles of the FIFO going non-empty | 1 core edge on every link, gate-level on the final netlist; enable slack +4.26 ns or more at every gate, extracted parasitics | r07 final database, `scripts/wake_up.sh` of `40206a8` |
@@ -85,10 +85,12 @@ routing (`runs/r10_port_registers.rst`). Detailed routing ended with no violatio
 its detailed route before the antenna rounds, sign-off found setup -0.453 ns on 7 endpoints (TNS -1.108 ns), hold
 -0.021 ns on 2 scan paths, 1 slew and 10 capacitance misses, 407 clock pins over the clock slew limit (worst
 206.3 ps), port skew met in func and missed in shift on clk_col (1.643 ns against 1.5 ns), and 224 antenna nets;
-parasitics and routing pass; LVS passes on its GDS. The route stage's first antenna round left 32 antenna nets,
-measured by sign-off on the final stage of a copy of the block that the round saved. The route stage's second
-round and the DRC deck on r10's GDS had not ended when this was written, so the DRC row is still r07's and no
-final database of r10 is made by `make` yet.
+parasitics and routing pass; the kit's DRC deck finds no marker and LVS passes on its GDS. The route stage's
+first antenna round left 32 antenna nets, measured by sign-off on the final stage of a copy of the block that the
+round saved, but also 10 met2 spacing markers on a clk_core trunk tap net: the round takes the trunk's non-default
+rule off (it had stopped global routing with GRT-0183 in r08 and r09), and wires rerouted beside the wide trunk
+wires then keep only the default spacing. The second round had not ended when this was written, so no final
+database of r10 is made by `make` yet.
 
 The clock trees miss their latency targets. At ss_100C_1v60 every buffer costs 0.3 ns or more, the regional gates
 see the clock at 1.8 to 2.6 ns, and balance brings every region towards the latest, at 3.71 to 4.30 ns on r10's

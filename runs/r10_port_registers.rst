@@ -112,12 +112,11 @@ Antenna rounds and decks
 The route stage's first antenna round (diodes against a ratio 10% below the limit, then detailed routing again)
 took about 55 minutes and brought the antenna nets on the router's own check from 224 to 32. A copy of the block
 that the round saved went through the final stage, and ``signoff run --only antenna,routing`` found 32 nets, the
-worst a side-area ratio of 3,399 against 400 on met3 (``net23134``). The second round was still running when this
-record was written.
+worst a side-area ratio of 3,399 against 400 on met3 (``net23134``). The second round was stopped unfinished after
+about 40 minutes of detailed routing.
 
 LVS passed on the GDS of the copy taken before the antenna rounds (1,773 s, SRAMs as the kit's black boxes), and the
-scan shift simulation (``scripts/scan_shift.py``) passed on its netlist on all eight chains. The kit's DRC deck on
-that GDS had not ended when this record was written.
+scan shift simulation (``scripts/scan_shift.py``) passed on its netlist on all eight chains.
 
 The kit's DRC deck then passed on that GDS (3,461 s): the nine npc.2 markers of r07 are gone with the ``and2_0``
 cells. The same ``--only antenna,routing`` run on the block after the first antenna round found 10 met2 spacing

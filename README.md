@@ -89,8 +89,8 @@ parasitics and routing pass; the kit's DRC deck finds no marker and LVS passes o
 first antenna round left 32 antenna nets, measured by sign-off on the final stage of a copy of the block that the
 round saved, but also 10 met2 spacing markers on a clk_core trunk tap net: the round takes the trunk's non-default
 rule off (it had stopped global routing with GRT-0183 in r08 and r09), and wires rerouted beside the wide trunk
-wires then keep only the default spacing. The second round had not ended when this was written, so no final
-database of r10 is made by `make` yet.
+wires then keep only the default spacing. The second round was stopped unfinished, so no final database of r10 is
+made by `make` yet.
 
 The clock trees miss their latency targets. At ss_100C_1v60 every buffer costs 0.3 ns or more, the regional gates
 see the clock at 1.8 to 2.6 ns, and balance brings every region towards the latest, at 3.71 to 4.30 ns on r10's

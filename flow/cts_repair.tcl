@@ -474,9 +474,11 @@ dict for {name values} $skew_registers {
     set clock [$inst findITerm CLK]
     set own   [get_property [sta_pin $clock] arrival_max_rise]
     set paths [find_timing_paths -from [sta_pin $clock] -path_delay max -group_path_count 1]
+    # The query returns one path for each path group that the register
+    # launches into; the room is the least slack among them.
     set room  1e9
-    if {[llength $paths]} {
-        set room [expr {[get_property [lindex $paths 0] slack] - $skew_reserve}]
+    foreach path $paths {
+        set room [expr {min($room, [get_property $path slack] - $skew_reserve)}]
     }
     set room [expr {min($room, $launch - $own)}]
     set leaf [[$clock getNet] getName]

@@ -29,7 +29,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_dont_use [get_lib_cells */${cell_prefix}__and2_0]
 puts "global route: $swapped and2_0 cells swapped for and2_1"
 
-set route_hold_margin 0.1
+set route_hold_margin 0.15
 
 proc report_slack {name} {
     set summary {}
@@ -141,7 +141,8 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # Setup repair takes every violating endpoint, not only the worst: run r09
 # left 39 endpoints failing on its detailed route. Hold repair keeps a wider
 # margin here than before the routes, because r09's detailed routes lost up
-# to 0.1 ns of hold against the global routes' estimate.
+# to 0.1 ns of hold against the global routes' estimate, and r10's up to
+# 0.12 ns.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin

@@ -19,7 +19,10 @@ set_dont_use [get_lib_cells */${cell_prefix}__and2_0]
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 estimate_parasitics -global_routing
 set before [worst_slack -min]
-repair_timing -hold -hold_margin 0.1
+# The margin is 0.15 ns: run r10's detailed route lost up to 0.12 ns of
+# hold against these global routes' estimate on two scan paths that had
+# been repaired to +0.1 ns.
+repair_timing -hold -hold_margin 0.15
 global_route -start_incremental
 set_placement_padding -masters ${cell_prefix}__conb_1 -left 1 -right 1
 detailed_placement

@@ -31,47 +31,15 @@ puts "global route: $swapped and2_0 cells swapped for and2_1"
 
 set route_hold_margin 0.15
 
-proc report_slack {name} {
-    set summary {}
-    foreach {corner library rules} $::corners {
-        lappend summary [format "%-6s %-14s setup wns %9.3f ns  tns %11.3f ns  hold wns %9.3f ns" \
-            $corner $library [worst_slack -corner $corner -max] \
-            [total_negative_slack -corner $corner -max] [worst_slack -corner $corner -min]]
-    }
-    puts "$name:\n[join $summary \n]"
-    return [join $summary \n]
-}
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
-
-# A fifth of each layer is held back for pin access and vias. Larger shares
-# on the lower layers (0.6 on met1 down to 0.15 on met4) left the engine and
-# the middle bank channel overflowing. The share is set only for routing,
-# because the placer would read it too and spread the cells.
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.2
-
-set_placement_padding -masters ${cell_prefix}__conb_1 -left 1 -right 1
-# The router stops after 50 rounds of rerouting with what overflow is left,
-# so that the detailed router and its report show where it lies, rather
-# than stopping the flow here.
-global_route -congestion_report_file $build/reports/10_congestion.rpt -verbose \
-    -congestion_iterations 50 -allow_congestion
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-estimate_parasitics -global_routing
-set before [report_slack "before repair"]
-
 # Repair adds no buffer on a macro's output pin, and on run r10's routes
 # ten SRAM read data pins of port 1, which drive long wires to their
 # registers, ended at up to 76.5 fF against the SRAM views' limit of
 # 27.56 fF on every output. Each macro output whose net is over 80% of that
-# limit on the global routes gets a buffer beside its pin, which then
-# drives the wire.
+# limit on the placement's estimate gets a buffer beside its pin, which
+# then drives the wire. It runs before global routing, since insert_buffer
+# stopped with a floating point exception in the legalizer once the routes
+# and placement padding were in the session.
+estimate_parasitics -placement
 set macro_cap_limit 27.56e-15
 set macro_buffers 0
 set scene_slow [sta::find_scene [lindex $corners 0]]
@@ -119,6 +87,41 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "global route: $macro_buffers macro outputs buffered for capacitance"
+
+proc report_slack {name} {
+    set summary {}
+    foreach {corner library rules} $::corners {
+        lappend summary [format "%-6s %-14s setup wns %9.3f ns  tns %11.3f ns  hold wns %9.3f ns" \
+            $corner $library [worst_slack -corner $corner -max] \
+            [total_negative_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+    }
+    puts "$name:\n[join $summary \n]"
+    return [join $summary \n]
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+
+# A fifth of each layer is held back for pin access and vias. Larger shares
+# on the lower layers (0.6 on met1 down to 0.15 on met4) left the engine and
+# the middle bank channel overflowing. The share is set only for routing,
+# because the placer would read it too and spread the cells.
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.2
+
+set_placement_padding -masters ${cell_prefix}__conb_1 -left 1 -right 1
+# The router stops after 50 rounds of rerouting with what overflow is left,
+# so that the detailed router and its report show where it lies, rather
+# than stopping the flow here.
+global_route -congestion_report_file $build/reports/10_congestion.rpt -verbose \
+    -congestion_iterations 50 -allow_congestion
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+set before [report_slack "before repair"]
 
 # Repair passes over nets that case analysis holds constant, so the trees of
 # test_mode and scan_en, stretched when the clock gates went to their taps,

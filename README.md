@@ -129,8 +129,8 @@ The test command, which CI runs from a clean checkout, is:
     make ci
 
 It runs the bench, the coverage check and the mutant check through `signoff`, synthesis through global placement,
-the early sign-off run on the placed database and the floorplan check. From a clean clone of commit `a3834f7` with
-an empty `HOME` it passed in about 20 minutes on this machine's 15 cores. Other targets:
+the early sign-off run on the placed database and the floorplan check. From a clean clone of commit `41e1b96` with
+an empty `HOME` it passed in about 18 minutes on this machine's 15 cores, beside a flow build. Other targets:
 
 | Command | Result |
 |---|---|

@@ -1,0 +1,63 @@
+==============================================================
+Run r11: Macro Output Buffers, Hold Margin, Trunk Rule Kept
+==============================================================
+
+Run r11 rebuilt the block from the committed files on a new machine, from synthesis to the detailed route, with the
+RTL of commit ``4c1b33b`` and the flow of commits ``82e3bd3``, ``508771e`` and ``b9879c1``. Synthesis, floorplan,
+power grid, scan, placement and the clock trees are those of r10's flow; the changes answer misses that sign-off
+found on r10's detailed route.
+
+Changes
+-------
+
+- Global route stage: each macro output whose net is over 80% of the SRAM views' 27.56 fF limit on the placement's
+  estimate gets a ``buf_4`` beside its pin before global routing (r10: 10 read data pins of port 1 at up to
+  76.5 fF). The first attempt inserted the buffers after global routing, where ``insert_buffer`` stopped with a
+  floating point exception in the legalizer (``dpl::Opendp::pointOffMacro``); the stage was run again with the
+  buffers ahead of the routes.
+- Hold repair on the global routes keeps 0.15 ns in both modes, in the stage and in the two hold sessions (r10's
+  detailed route lost up to 0.12 ns on two scan paths repaired to +0.10 ns).
+- Useful skew reads the room that a register's own paths leave as the least slack over every path group, not the
+  first group returned.
+- Route stage: the clock nets' non-default rules and ``dont_touch`` are taken off for ``repair_antennas`` alone and
+  put back before detailed routing (r10's round rerouted a trunk tap net with the default spacing and left 10 met2
+  spacing markers); one antenna round.
+
+Stage times on this machine, six threads up to the global route stage and fourteen in the route stage: synthesis
+65 s, global placement 581 s, placement 1,076 s, legal repair 73 s, clock trees 16 s, balance and repair 852 s,
+shift hold 104 s, global route 2,827 s, shift and functional hold sessions 185 s and 201 s.
+
+Clock tree stage
+----------------
+
+The clock tree stage gave the same figures as r10's, to the last digit: setup -0.223 ns (TNS -1.29 ns) after its
+repair, 49 leaves given useful skew, 60 clk_col port registers delayed (mean 4.033 ns before and 4.126 ns after),
+1,373 leaf buffer copies. The corrected room of useful skew changed no leaf, since each register's paths fall into
+one path group.
+
+Global route stage
+------------------
+
+=============================================  ==========================  ==========================
+Figure                                         r10                         r11
+=============================================  ==========================  ==========================
+macro outputs buffered before routing          none                        64
+setup before repair                            -4.062 ns, TNS -425.2 ns    -4.336 ns, TNS -472.7 ns
+setup after repair                             -0.623 ns, TNS -12.6 ns     -0.550 ns, TNS -7.53 ns
+hold after the sessions, func / shift          +0.100 / +0.100 ns          +0.122 / +0.122 ns
+capacitance misses after repair                12 (SRAM dout1 pins)        11 (SRAM dout1 pins)
+antenna nets before and after repair           1,367, 22                   1,380, 17
+=============================================  ==========================  ==========================
+
+The macro output buffers did not clear the capacitance misses. The global routes of nets that leave an SRAM's upper
+edge run along the row of routing cells that straddles that edge and come back one row higher. On the member store's
+``dout1[31]`` the new buffer stands 15 um above the pin, yet repair put a second buffer 36 um to the side between
+them, since the global route from the pin was long. The bank nets that still miss had stayed under 80% of the limit
+on the placement's estimate and got no buffer: the net of ``g_link[1].u_bank.u_sram/dout1[16]`` has 780 um of guides
+for a repair buffer 34 um across and 13 um up, and 0.15 pF on the global routes. The cause is routing capacity along
+the macros' upper edges, where the 32 read data pins of port 1 leave each bank; a buffer at the pin does not reach
+it.
+
+Hold repair in the functional session found 16 endpoints at -1.048 ns at ss_100C_1v60 and ended at +0.122 ns
+without a buffer; the shift session found 55 endpoints at -0.127 ns and inserted one buffer. Both stopped short of
+the 0.15 ns margin (RSZ-0064).

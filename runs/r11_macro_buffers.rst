@@ -61,3 +61,36 @@ it.
 Hold repair in the functional session found 16 endpoints at -1.048 ns at ss_100C_1v60 and ended at +0.122 ns
 without a buffer; the shift session found 55 endpoints at -0.127 ns and inserted one buffer. Both stopped short of
 the 0.15 ns margin (RSZ-0064).
+
+Global routing ended without overflow, and the utilization after repair is 52% (3,750,288 um2 of instances).
+
+Detailed route
+--------------
+
+Detailed routing did not finish in the session. Its rounds, on fourteen threads, left these violation counts:
+
+=====  ==========  ==========    =====  ==========  ==========
+Round  Violations  Minutes       Round  Violations  Minutes
+=====  ==========  ==========    =====  ==========  ==========
+0      104,763     13.7          9      1,447       10.5
+1      75,004      15.5          10     645         13.8
+2      69,613      16.4          11     444         10.9
+3      22,061      22.2          12     328         8.7
+4      9,073       9.9           13     223         6.5
+5      5,110       7.8           14     168         7.0
+6      3,063       5.9           15     143         7.7
+7      2,273       5.3           16     119         10.3
+8      1,846       9.2
+=====  ==========  ==========    =====  ==========  ==========
+
+r10's 27 rounds took 94 minutes in all; these took 6 to 22 minutes each, about 3 h 20 min for the first 17, with
+twelve of the fourteen threads busy throughout. The router's report after round 15 places the remaining
+violations (84 shorts, 58 metal spacing, 1 cut spacing): all 143 lie at x = 2,900 to 3,500 um and
+y = 0 to 600 um, around the merger in the middle of the lower band, and the nets with the most markers are ``u_merger.g_row[0].g_column[6]
+.bit_equal[12]`` (18), a buffer head's ``head_time_inverse[12]`` (16) and ``u_merger.g_row[2].g_column[7]
+.bit_less[6]`` (15). The stage was stopped in round 17, before it ended, so r11 has no detailed route, no antenna round and
+no final database, and the route stage's changed antenna round is not yet tried. On the global routes, standard cells cover 0.38 to 0.50 of each
+200 um square of the lower band where the markers lie, and 0.48 to 0.56 at x = 2,400 to 2,800 um, which has none;
+the band holds 0.03 to 0.10 at x = 2,000, 4,000 and 5,000 um. Density alone does not tell the markers' place, so
+the merger's comparator wiring, which joins every buffer head to the others, is the likely demand. The next run needs
+the merger's congestion read from the global routes' map before detailed routing starts.

@@ -18,7 +18,9 @@ each figure. Runs are recorded in `runs/`. Run r10 used the RTL of commit `4c1b3
 taken through the final stage, the GDS and the sign-off groups named in each row (`runs/r10_port_registers.rst`).
 Run r07 used the same RTL with the flow of commit `d748ca0`; its final database is the detailed route without
 antenna repair, its final stage was run again at commit `6f42214`, which changes register names only, and the whole
-recorded sign-off run in both modes ran on it. Figures that r10 did not measure again are r07's. Clock figures are
+recorded sign-off run in both modes ran on it. Figures that r10 did not measure again are r07's. Run r11, a rebuild
+with the flow of commits `82e3bd3`, `508771e` and `b9879c1`, reached the global route stage; its detailed route
+was stopped before it ended, so only its global route figures are given. Clock figures are
 at ss_100C_1v60 on the final database with its extracted parasitics, and include the 0.14 ns of the clkbuf_8 that
 the constraints put on each clock pin.
 
@@ -34,7 +36,7 @@ the constraints put on each clock pin.
 | Region mean clk_core latency | within 0.25 ns of the trunk plan (2.8 ns) | 3.709 to 4.303 ns: missed | r10 final stage of the detailed route |
 | clk_col insertion, skew | 3.0 ns, 0.6 ns | 4.375 ns, 2.167 ns: missed (r07: 4.025 ns, 1.885 ns) | r10 final stage of the detailed route |
 | Clock slew at tt_025C_1v80, port skew | 150 ps; port registers within 3% of the period or 0.5 ns of their clock's mean | 407 of 16,825 clock pins over, worst 206.3 ps; port skew met in func (clk_core 0.474 ns, clk_col 0.386 ns), clk_col 1.643 ns against 1.5 ns in shift on 25 registers on scan paths (sign-off `clocks`; r07: 8,644 pins, 776.5 ps) | r10 final stage of the detailed route |
-| Setup, ss_100C_1v60, func | 0 ns | -0.453 ns, 7 endpoints, TNS -1.108 ns (sign-off `slack`); -0.623 ns on global routes (r07: -0.964 ns, 44 endpoints) | r10 final stage of the detailed route |
+| Setup, ss_100C_1v60, func | 0 ns | -0.453 ns, 7 endpoints, TNS -1.108 ns (sign-off `slack`); -0.623 ns on global routes (r11: -0.550 ns, TNS -7.53 ns; r07: -0.964 ns, 44 endpoints) | r10 final stage of the detailed route; r11 global route stage, `b9879c1` |
 | Hold and removal, func and shift | 0 ns | hold -0.021 ns tt, -0.010 ns ff on 2 scan paths in both modes; removal and output hold met (sign-off `slack`) | r10 final stage of the detailed route |
 | Global route overflow, met1 to met4 | none | none | r10 |
 | Detailed route violations, opens and shorts | none | none after 27 rounds (sign-off `routing`); after the first antenna round, 10 met2 spacing markers on the clk_core trunk tap net of link 1, whose non-default rule the round had taken off | r10 final stage of the detailed route, and of the block saved after the first antenna round |
@@ -92,6 +94,16 @@ rule off (it had stopped global routing with GRT-0183 in r08 and r09), and wires
 wires then keep only the default spacing. The second round was stopped unfinished, so no final database of r10 is
 made by `make` yet.
 
+Run r11 rebuilt the block from the committed files on a new machine (`runs/r11_macro_buffers.rst`). Up to the
+clock tree stage it repeats r10's figures exactly. It buffers the SRAM outputs whose nets come over 80% of their
+capacitance limit before global routing, keeps 0.15 ns of hold margin on the global routes, and puts the trunk's
+non-default rule back before the antenna round's detailed routing. On its global routes, setup is -0.550 ns (TNS
+-7.53 ns) and hold +0.122 ns at every corner in both modes, without overflow; 11 SRAM read data pins of port 1
+still miss their capacitance limit, because their global routes detour along the routing-cell row that straddles
+the banks' upper edges. Its detailed route was stopped in round 17 with 119 violations, all in the merger's part of
+the lower band, after 3 h 20 min: its rounds took two to three times r10's. r11 therefore has no final database, and
+the figures of the table stay r10's and r07's.
+
 The clock trees miss their latency targets. At ss_100C_1v60 every buffer costs 0.3 ns or more, the regional gates
 see the clock at 1.8 to 2.6 ns, and balance brings every region towards the latest, at 3.71 to 4.30 ns on r10's
 final stage against the plan's 2.8 ns. Setup misses by 0.45 ns on the merger's buffer heads to the engine's hit
@@ -137,7 +149,7 @@ an empty `HOME` it passed in about 18 minutes on this machine's 15 cores, beside
 | `make test` | builds the bench and runs every run |
 | `make synth`, `make global_place`, `make place` | the flow up to that stage, databases in `build/boerne_hpu/` |
 | `make tree`, `make cts` | clock trunks and local trees, then latency balance and repair in both modes |
-| `make global_route`, `make route` | global routing with repair at three corners, then hold repair of shift and functional mode in sessions of their own; detailed routing with antenna rounds |
+| `make global_route`, `make route` | global routing with repair at three corners, then hold repair of shift and functional mode in sessions of their own; detailed routing and one antenna round |
 | `make eco` | repair on the routed block with parasitics extracted in a session of their own (not in the chain to the final database, see run r08) |
 | `make final`, `make gds`, `make views` | the final database, netlist and parasitics, the GDS, and a timing view for each corner |
 | `make signoff` | everything to GDS and views, the sign-off command and the project's own scripts |

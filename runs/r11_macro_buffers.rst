@@ -67,7 +67,7 @@ Global routing ended without overflow, and the utilization after repair is 52% (
 Detailed route
 --------------
 
-Detailed routing did not finish in the session. Its rounds, on fourteen threads, left these violation counts:
+Detailed routing did not finish. Its rounds, on fourteen threads, left these violation counts:
 
 =====  ==========  ==========    =====  ==========  ==========
 Round  Violations  Minutes       Round  Violations  Minutes
@@ -80,17 +80,21 @@ Round  Violations  Minutes       Round  Violations  Minutes
 5      5,110       7.8           14     168         7.0
 6      3,063       5.9           15     143         7.7
 7      2,273       5.3           16     119         10.3
-8      1,846       9.2
+8      1,846       9.2           17     213         6.6
 =====  ==========  ==========    =====  ==========  ==========
 
-r10's 27 rounds took 94 minutes in all; these took 6 to 22 minutes each, about 3 h 20 min for the first 17, with
-twelve of the fourteen threads busy throughout. The router's report after round 15 places the remaining
-violations (84 shorts, 58 metal spacing, 1 cut spacing): all 143 lie at x = 2,900 to 3,500 um and
-y = 0 to 600 um, around the merger in the middle of the lower band, and the nets with the most markers are ``u_merger.g_row[0].g_column[6]
+r10's 27 rounds took 94 minutes in all; these took 5 to 22 minutes each, 3 h 8 min for the first 18, with
+twelve of the fourteen threads busy throughout. The router's report after round 15 places the remaining violations
+(84 shorts, 58 metal spacing, 1 cut spacing): all 143 lie at x = 2,900 to 3,500 um and y = 0 to 600 um, around the
+merger in the middle of the lower band, and the nets with the most markers are ``u_merger.g_row[0].g_column[6]
 .bit_equal[12]`` (18), a buffer head's ``head_time_inverse[12]`` (16) and ``u_merger.g_row[2].g_column[7]
-.bit_less[6]`` (15). The stage was stopped in round 17, before it ended, so r11 has no detailed route, no antenna round and
-no final database, and the route stage's changed antenna round is not yet tried. On the global routes, standard cells cover 0.38 to 0.50 of each
-200 um square of the lower band where the markers lie, and 0.48 to 0.56 at x = 2,400 to 2,800 um, which has none;
-the band holds 0.03 to 0.10 at x = 2,000, 4,000 and 5,000 um. Density alone does not tell the markers' place, so
-the merger's comparator wiring, which joins every buffer head to the others, is the likely demand. The next run needs
-the merger's congestion read from the global routes' map before detailed routing starts.
+.bit_less[6]`` (15). The stage was stopped in round 18, before it ended, so r11 has no detailed route, no antenna
+round and no final database, and the route stage's changed antenna round is not yet tried.
+
+On the global routes, standard cells cover 0.19 to 0.50 of each 200 um square of the lower band where the markers
+lie, and 0.48 to 0.56 at x = 2,400 to 2,800 um and y = 0 to 400 um, which has none; the band holds 0.03 to 0.10 in
+the squares at x = 2,000, 4,000 and 5,000 um, y = 200 um. The global routes' demand does not tell the markers' place
+either: counted in routing cells of their guides, each 200 um square from x = 2,400 to 3,400 um and y = 0 to 400 um
+holds 10,400 to 16,700 on met1 and 5,900 to 10,500 on met2, alike on both sides of x = 2,900 um. The cause is not
+found; the next run needs the merger's pin access and the router's markers read against its cells before detailed
+routing is started again.

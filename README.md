@@ -94,15 +94,16 @@ rule off (it had stopped global routing with GRT-0183 in r08 and r09), and wires
 wires then keep only the default spacing. The second round was stopped unfinished, so no final database of r10 is
 made by `make` yet.
 
-Run r11 rebuilt the block from the committed files on a new machine (`runs/r11_macro_buffers.rst`). Up to the
-clock tree stage it repeats r10's figures exactly. It buffers the SRAM outputs whose nets come over 80% of their
+Run r11 rebuilt the block from the committed files on a new machine (`runs/r11_macro_buffers.rst`). Up to the clock
+tree stage it repeats r10's figures exactly. It buffers the SRAM outputs whose nets come over 80% of their
 capacitance limit before global routing, keeps 0.15 ns of hold margin on the global routes, and puts the trunk's
 non-default rule back before the antenna round's detailed routing. On its global routes, setup is -0.550 ns (TNS
--7.53 ns) and hold +0.122 ns at every corner in both modes, without overflow; 11 SRAM read data pins of port 1
-still miss their capacitance limit, because their global routes detour along the routing-cell row that straddles
-the banks' upper edges. Its detailed route was stopped in round 17 with 119 violations, all in the merger's part of
-the lower band, after 3 h 20 min: its rounds took two to three times r10's. r11 therefore has no final database, and
-the figures of the table stay r10's and r07's.
+-7.53 ns) and hold +0.122 ns at every corner in both modes, without overflow; 11 SRAM read data pins of port 1 still
+miss their capacitance limit, because their global routes detour along the routing-cell row that straddles the
+banks' upper edges. Its detailed route was stopped in round 18, after 119 violations at round 16 and 213 at round 17
+(round 15's markers all lay in the merger's part of the lower band): its rounds took 5 to 22 minutes each, where
+r10's 27 took 94 minutes in all. r11 therefore has no final database, and the figures of the table stay r10's and
+r07's.
 
 The clock trees miss their latency targets. At ss_100C_1v60 every buffer costs 0.3 ns or more, the regional gates
 see the clock at 1.8 to 2.6 ns, and balance brings every region towards the latest, at 3.71 to 4.30 ns on r10's

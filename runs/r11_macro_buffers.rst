@@ -67,34 +67,70 @@ Global routing ended without overflow, and the utilization after repair is 52% (
 Detailed route
 --------------
 
-Detailed routing did not finish. Its rounds, on fourteen threads, left these violation counts:
+Detailed routing ended with no violations after 33 rounds (rounds 0 to 32) in 3 h 27 min on fourteen threads, with
+7,279,007 um of signal wire and 713,705 vias (r10: 27 rounds, 94 minutes, 7,306,483 um). Its rounds left these
+violation counts:
 
-=====  ==========  ==========    =====  ==========  ==========
-Round  Violations  Minutes       Round  Violations  Minutes
-=====  ==========  ==========    =====  ==========  ==========
-0      104,763     13.7          9      1,447       10.5
-1      75,004      15.5          10     645         13.8
-2      69,613      16.4          11     444         10.9
-3      22,061      22.2          12     328         8.7
-4      9,073       9.9           13     223         6.5
-5      5,110       7.8           14     168         7.0
-6      3,063       5.9           15     143         7.7
-7      2,273       5.3           16     119         10.3
-8      1,846       9.2           17     213         6.6
-=====  ==========  ==========    =====  ==========  ==========
+=====  ==========  ==========    ========  ==========  ============
+Round  Violations  Minutes       Round     Violations  Minutes
+=====  ==========  ==========    ========  ==========  ============
+0      104,763     13.7          10        645         13.8
+1      75,004      15.5          11        444         10.9
+2      69,613      16.4          12        328         8.7
+3      22,061      22.2          13        223         6.5
+4      9,073       9.9           14        168         7.0
+5      5,110       7.8           15        143         7.7
+6      3,063       5.9           16        119         10.3
+7      2,273       5.3           17        213         6.6
+8      1,846       9.2           18        143         6.9
+9      1,447       10.5          19 to 32  78 to 0     under 5 each
+=====  ==========  ==========    ========  ==========  ============
 
-r10's 27 rounds took 94 minutes in all; these took 5 to 22 minutes each, 3 h 8 min for the first 18, with
-twelve of the fourteen threads busy throughout. The router's report after round 15 places the remaining violations
-(84 shorts, 58 metal spacing, 1 cut spacing): all 143 lie at x = 2,900 to 3,500 um and y = 0 to 600 um, around the
-merger in the middle of the lower band, and the nets with the most markers are ``u_merger.g_row[0].g_column[6]
-.bit_equal[12]`` (18), a buffer head's ``head_time_inverse[12]`` (16) and ``u_merger.g_row[2].g_column[7]
-.bit_less[6]`` (15). The stage was stopped in round 18, before it ended, so r11 has no detailed route, no antenna
-round and no final database, and the route stage's changed antenna round is not yet tried.
+The first seventeen rounds took 5 to 22 minutes each, with twelve of the fourteen threads busy throughout. The
+router's report after round 15 placed the remaining violations (84 shorts, 58 metal spacing, 1 cut spacing): all 143
+lay at x = 2,900 to 3,500 um and y = 0 to 600 um, around the merger in the middle of the lower band, and the nets
+with the most markers were ``u_merger.g_row[0].g_column[6].bit_equal[12]`` (18), a buffer head's
+``head_time_inverse[12]`` (16) and ``u_merger.g_row[2].g_column[7].bit_less[6]`` (15). The block was saved before
+the antenna round, copied, and the route stage was then stopped in its antenna round, so that sign-off could run on
+the copy within the time left; the changed antenna round is not yet tried, and ``make`` has no final database of
+r11.
 
 On the global routes, standard cells cover 0.19 to 0.50 of each 200 um square of the lower band where the markers
 lie, and 0.48 to 0.56 at x = 2,400 to 2,800 um and y = 0 to 400 um, which has none; the band holds 0.03 to 0.10 in
 the squares at x = 2,000, 4,000 and 5,000 um, y = 200 um. The global routes' demand does not tell the markers' place
 either: counted in routing cells of their guides, each 200 um square from x = 2,400 to 3,400 um and y = 0 to 400 um
 holds 10,400 to 16,700 on met1 and 5,900 to 10,500 on met2, alike on both sides of x = 2,900 um. The cause is not
-found; the next run needs the merger's pin access and the router's markers read against its cells before detailed
-routing is started again.
+found; the merger's pin access and the router's markers need reading against its cells before the next detailed
+route.
+
+Sign-off on the detailed route
+------------------------------
+
+As for r10, a copy of the detailed route taken before the antenna round went through the final stage, and
+``signoff run --only slack,clocks,electrical,parasitics,antenna,routing`` ran on it with a configuration whose
+``[files]`` name the copy. The project's clock report and the scan shift simulation ran on the same final stage.
+The kit's DRC and LVS decks, power and drop were not run on r11.
+
+=============================================  ==========================  ==========================
+Check                                          r10 (no antenna repair)     r11 (no antenna repair)
+=============================================  ==========================  ==========================
+setup, func at ss_100C_1v60                    -0.453 ns, 7 endpoints,     -0.261 ns, 8 endpoints,
+                                               TNS -1.108 ns               TNS -0.939 ns
+hold, removal, output hold                     -0.021 ns at tt, 2          met at every corner in
+                                               endpoints                   both modes
+slew and capacitance misses at ss              1 and 10                    0 and 6
+antenna nets                                   224                         215
+parasitics, routing                            pass                        pass
+clk_core insertion, skew, every gate open      4.965 ns, 1.559 ns          4.980 ns, 1.588 ns
+region means of clk_core                       3.709 to 4.303 ns           3.692 to 4.352 ns
+clk_col insertion, skew                        4.375 ns, 2.167 ns          4.373 ns, 2.157 ns
+scan shift, 8 chains                           pass                        pass
+=============================================  ==========================  ==========================
+
+The worst setup path runs from a merger buffer head (``u_merger.g_buffer[5].u_buffer.head_time[6]``) to the
+engine's hit register (``engine_hit[0]``), as on r10. The six capacitance misses are SRAM read data pins of port 1
+at every corner, the worst ``g_link[1].u_bank.u_sram/dout1[16]`` at 108.4 fF against 27.56 fF at ss_100C_1v60,
+the net whose global route guides run 780 um for a buffer 34 um across and 13 um up. The worst antenna ratio is on an SRAM chip-select pin,
+whose gate area is the 0.06 um2 that the run-time LEF gives every macro input. The routing check's only failure was
+the pending row for r10's spacing markers, which is removed.
+

@@ -29,9 +29,9 @@ r09    4c1b33b   detailed route, long   -0.816     -11.6       -0.064 / -0.055  
 r10    4c1b33b   detailed route, port   -0.453     -1.1        -0.021 / -0.010      0         0      52%
                  registers and useful                          (tt / ff)
                  skew, typical corner
-r11    4c1b33b   global route;          -0.550     -7.5        +0.122 at every      0         213    52%
-                 detailed route                                corner
-                 stopped in round 18
+r11    4c1b33b   detailed route, macro  -0.261     -0.9        met (every corner)   0         0      52%
+                 output buffers, hold
+                 margin 0.15 ns
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -56,7 +56,6 @@ antenna rounds, its hold column gives tt and ff (ss hold is met), its DRC column
 and its utilization is the global route stage's.
 
 Run r11 rebuilt the block from the committed files with the flow of commits ``82e3bd3``, ``508771e`` and
-``b9879c1`` (``runs/r11_macro_buffers.rst``). Its slack and hold are the global route stage's, after the hold
-sessions, with global routing parasitics at ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80; its DRC column is the
-router's count after round 17 of a detailed route that was stopped in round 18, before it ended.
-
+``b9879c1`` (``runs/r11_macro_buffers.rst``). As for r10, its figures are sign-off's on the final stage of a copy of
+its detailed route taken before the antenna round (hold is met at ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80), its
+DRC column is sign-off's ``routing`` check, and its utilization is the global route stage's.

@@ -8,21 +8,22 @@ macros, clocked at 75 MHz on a regionally gated clock trunk, with an AHB-Lite po
 counters. The datasheet is in `doc/`: the specification (`doc/specification.rst`), the interface
 (`doc/interface.rst`) and the review table (`doc/design_review.rst`).
 
-![Routed block, run r10: met1 green, met2 orange, met3 light blue, met4 dark blue](runs/r10_routed.png)
+![Routed block, run r11: met1 green, met2 orange, met3 light blue, met4 dark blue](runs/r11_routed.png)
 
 ## Targets and results
 
-The table below holds the specification's targets against the measured results, with the run and commit behind
-each figure. Runs are recorded in `runs/`. Run r10 used the RTL of commit `4c1b33b` with the flow of commits
-`eab1383` and `e6e2296`; its figures come from a copy of its detailed route taken before the antenna rounds and
-taken through the final stage, the GDS and the sign-off groups named in each row (`runs/r10_port_registers.rst`).
-Run r07 used the same RTL with the flow of commit `d748ca0`; its final database is the detailed route without
-antenna repair, its final stage was run again at commit `6f42214`, which changes register names only, and the whole
-recorded sign-off run in both modes ran on it. Figures that r10 did not measure again are r07's. Run r11, a rebuild
-with the flow of commits `82e3bd3`, `508771e` and `b9879c1`, reached the global route stage; its detailed route
-was stopped before it ended, so only its global route figures are given. Clock figures are
-at ss_100C_1v60 on the final database with its extracted parasitics, and include the 0.14 ns of the clkbuf_8 that
-the constraints put on each clock pin.
+The table below holds the specification's targets against the measured results, with the run and commit behind each
+figure. Runs are recorded in `runs/`. Run r10 used the RTL of commit `4c1b33b` with the flow of commits `eab1383`
+and `e6e2296`; its figures come from a copy of its detailed route taken before the antenna rounds and taken through
+the final stage, the GDS and the sign-off groups named in each row (`runs/r10_port_registers.rst`). Run r07 used the
+same RTL with the flow of commit `d748ca0`; its final database is the detailed route without antenna repair, its
+final stage was run again at commit `6f42214`, which changes register names only, and the whole recorded sign-off
+run in both modes ran on it. Figures that r10 did not measure again are r07's. Run r11, a rebuild with the flow of
+commits `82e3bd3`, `508771e` and `b9879c1`, was routed; like r10's, its figures come from a copy of its detailed
+route taken before the antenna round and taken through the final stage and the sign-off groups named in each row
+(`runs/r11_macro_buffers.rst`). Rows that name r10 or r07 were not measured again on r11. Clock figures are at
+ss_100C_1v60 on the final database with its extracted parasitics, and include the 0.14 ns of the clkbuf_8 that the
+constraints put on each clock pin.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -31,22 +32,22 @@ the constraints put on each clock pin.
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off `mutants`, `4c1b33b` |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | sign-off `coverage`, `4c1b33b` |
 | Starting utilization | 46% | 46.01% (`scripts/utilization.tcl`) | r07, `d748ca0` |
-| clk_core insertion, skew, every gate open | 3.5 ns, 0.7 ns | 4.965 ns, 1.559 ns: missed (r07: 4.977 ns, 1.440 ns) | r10 final stage of the detailed route, `scripts/clock_report.tcl` |
-| clk_core insertion, skew, one region open alone | 3.5 ns, 0.7 ns | 4.673 to 4.965 ns, 0.978 to 1.269 ns: missed | r10 final stage of the detailed route |
-| Region mean clk_core latency | within 0.25 ns of the trunk plan (2.8 ns) | 3.709 to 4.303 ns: missed | r10 final stage of the detailed route |
-| clk_col insertion, skew | 3.0 ns, 0.6 ns | 4.375 ns, 2.167 ns: missed (r07: 4.025 ns, 1.885 ns) | r10 final stage of the detailed route |
+| clk_core insertion, skew, every gate open | 3.5 ns, 0.7 ns | 4.980 ns, 1.588 ns: missed (r10: 4.965 ns, 1.559 ns) | r11 final stage of a copy of the detailed route, `b9879c1` |
+| clk_core insertion, skew, one region open alone | 3.5 ns, 0.7 ns | 4.626 to 4.980 ns, 0.937 to 1.291 ns: missed | r11 final stage of a copy of the detailed route, `b9879c1` |
+| Region mean clk_core latency | within 0.25 ns of the trunk plan (2.8 ns) | 3.692 to 4.352 ns: missed | r11 final stage of a copy of the detailed route, `b9879c1` |
+| clk_col insertion, skew | 3.0 ns, 0.6 ns | 4.373 ns, 2.157 ns: missed (r10: 4.375 ns, 2.167 ns) | r11 final stage of a copy of the detailed route, `b9879c1` |
 | Clock slew at tt_025C_1v80, port skew | 150 ps; port registers within 3% of the period or 0.5 ns of their clock's mean | 407 of 16,825 clock pins over, worst 206.3 ps; port skew met in func (clk_core 0.474 ns, clk_col 0.386 ns), clk_col 1.643 ns against 1.5 ns in shift on 25 registers on scan paths (sign-off `clocks`; r07: 8,644 pins, 776.5 ps) | r10 final stage of the detailed route |
-| Setup, ss_100C_1v60, func | 0 ns | -0.453 ns, 7 endpoints, TNS -1.108 ns (sign-off `slack`); -0.623 ns on global routes (r11: -0.550 ns, TNS -7.53 ns; r07: -0.964 ns, 44 endpoints) | r10 final stage of the detailed route; r11 global route stage, `b9879c1` |
-| Hold and removal, func and shift | 0 ns | hold -0.021 ns tt, -0.010 ns ff on 2 scan paths in both modes; removal and output hold met (sign-off `slack`) | r10 final stage of the detailed route |
-| Global route overflow, met1 to met4 | none | none | r10 |
-| Detailed route violations, opens and shorts | none | none after 27 rounds (sign-off `routing`); after the first antenna round, 10 met2 spacing markers on the clk_core trunk tap net of link 1, whose non-default rule the round had taken off | r10 final stage of the detailed route, and of the block saved after the first antenna round |
+| Setup, ss_100C_1v60, func | 0 ns | -0.261 ns, 8 endpoints, TNS -0.939 ns (sign-off `slack`; r10: -0.453 ns, 7 endpoints, TNS -1.108 ns); -0.550 ns on global routes (r10: -0.623 ns) | r11 final stage of a copy of the detailed route, `b9879c1` |
+| Hold and removal, func and shift | 0 ns | met at every corner in both modes, with removal and output hold (sign-off `slack`; r10: -0.021 ns tt, -0.010 ns ff on 2 scan paths) | r11 final stage of a copy of the detailed route, `b9879c1` |
+| Global route overflow, met1 to met4 | none | none | r10, r11 |
+| Detailed route violations, opens and shorts | none | none after 33 rounds (sign-off `routing`); r10: none after 27 rounds, and after its first antenna round 10 met2 spacing markers on a clk_core trunk tap net whose non-default rule the round had taken off | r11 final stage of a copy of the detailed route, `b9879c1`; r10 |
 | DRC, the kit's deck on the GDS | no marker | no marker (sign-off `drc`, 3,461 s), LVS passes; r07's final database: 9 npc.2 markers where an `and2_0` abutted another cell | r10 final stage of the detailed route, GDS |
-| Antenna | no net over its ratio | 32 nets after the route stage's first antenna round (worst side-area ratio 3,399 against 400 on met3), 224 before it (sign-off `antenna`); r07's final database: 217 | r10 final stage of the block saved after the first antenna round, and of the detailed route |
+| Antenna | no net over its ratio | 215 nets before the route stage's antenna round (sign-off `antenna`; worst side-area ratio 18,733 against 400 on met3, at an SRAM chip-select pin); r10: 224 before the first round, 32 after it | r11 final stage of a copy of the detailed route, `b9879c1`; r10 |
 | Idle standard-cell power | 15% of full load or less | 13.09% (7.58 mW idle, 57.91 mW in the workload's steady window), gate-level activity on the final netlist with flops switching 1 ns after their clock, extracted parasitics | r07 final database, `scripts/idle_power.sh` of `40206a8` |
 | Gate wake-up | within two core cycles of the FIFO going non-empty | 1 core edge on every link, gate-level on the final netlist; enable slack +4.26 ns or more at every gate, extracted parasitics | r07 final database, `scripts/wake_up.sh` of `40206a8` |
-| Scan shift through every chain | every chain shifts its pattern | 8 of 8 chains, 500 bits each (16,825 flops) | r10 final stage of the detailed route, netlist; r07 final netlist; `scripts/scan_shift.py` of `a1218bd` |
+| Scan shift through every chain | every chain shifts its pattern | 8 of 8 chains, 500 bits each (16,825 flops) | r11 final stage of a copy of the detailed route, `b9879c1`, netlist; r10 and r07 final netlists; `scripts/scan_shift.py` |
 | Control outputs after reset, four-state | none unknown | none unknown for 400 core cycles (`scripts/reset_x.sh`, RTL) | `4c1b33b` |
-| Slew and capacitance | Liberty's and the constraints' limits | 1 slew miss (1.596 ns against 1.5 ns) and 10 capacitance misses on SRAM read data pins (76.5 fF against 27.6 fF) at ss_100C_1v60 (sign-off `electrical`; r07: 441 and 70) | r10 final stage of the detailed route |
+| Slew and capacitance | Liberty's and the constraints' limits | no slew miss; 6 capacitance misses on SRAM read data pins of port 1 (108.4 fF against 27.6 fF) at ss_100C_1v60 (sign-off `electrical`; r10: 1 and 10) | r11 final stage of a copy of the detailed route, `b9879c1` |
 | Static IR drop | 3% per rail or less | 1.15% (18.4 mV) on VPWR and on VGND, at 80.9 mW of total power with the SRAMs as their Liberty states (sign-off `ir`, `power`) | r07 final database, final stage of `6f42214` |
 
 ## Status
@@ -100,14 +101,18 @@ capacitance limit before global routing, keeps 0.15 ns of hold margin on the glo
 non-default rule back before the antenna round's detailed routing. On its global routes, setup is -0.550 ns (TNS
 -7.53 ns) and hold +0.122 ns at every corner in both modes, without overflow; 11 SRAM read data pins of port 1 still
 miss their capacitance limit, because their global routes detour along the routing-cell row that straddles the
-banks' upper edges. Its detailed route was stopped in round 18, after 119 violations at round 16 and 213 at round 17
-(round 15's markers all lay in the merger's part of the lower band): its rounds took 5 to 22 minutes each, where
-r10's 27 took 94 minutes in all. r11 therefore has no final database, and the figures of the table stay r10's and
-r07's.
+banks' upper edges. Its detailed route ended with no violations after 33 rounds in 3 h 27 min (r10: 27 rounds in 94
+minutes); the slow rounds' markers lay in the merger's part of the lower band. The block was saved before the
+antenna round and copied, and the route stage was stopped in that round so that sign-off could run on the copy's
+final stage, so the changed antenna round is not yet tried and `make` has no final database of r11. On that copy,
+sign-off found setup -0.261 ns on 8 endpoints (TNS -0.939 ns), hold, removal and output hold met at every corner in
+both modes, no slew miss and 6 capacitance misses on SRAM read data pins, 215 antenna nets, and routing and
+parasitics passing; the scan shift simulation passes on its netlist. The kit's DRC and LVS decks were not run on
+r11.
 
 The clock trees miss their latency targets. At ss_100C_1v60 every buffer costs 0.3 ns or more, the regional gates
-see the clock at 1.8 to 2.6 ns, and balance brings every region towards the latest, at 3.71 to 4.30 ns on r10's
-final stage against the plan's 2.8 ns. Setup misses by 0.45 ns on the merger's buffer heads to the engine's hit
+see the clock at 1.8 to 2.6 ns, and balance brings every region towards the latest, at 3.69 to 4.35 ns on r11's
+final stage against the plan's 2.8 ns. Setup misses by 0.26 ns on r11 on the merger's buffer heads to the engine's hit
 register.
 
 RTL is frozen at commit `4c1b33b`. Later RTL changes need a reason from a report, a review or a failing test.

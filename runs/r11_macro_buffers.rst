@@ -124,6 +124,10 @@ parasitics, routing                            pass                        pass
 clk_core insertion, skew, every gate open      4.965 ns, 1.559 ns          4.980 ns, 1.588 ns
 region means of clk_core                       3.709 to 4.303 ns           3.692 to 4.352 ns
 clk_col insertion, skew                        4.375 ns, 2.167 ns          4.373 ns, 2.157 ns
+clock slew at tt_025C_1v80, pins over 150 ps   407, worst 206.3 ps         388, worst 203.9 ps
+port skew, func, ss (clk_core, clk_col)        0.474 ns, 0.386 ns: pass    0.689 ns on 1 register,
+                                                                           clk_col pass
+port skew, shift, ss, clk_col (limit 1.5 ns)   1.643 ns, 25 of 535         1.630 ns, 22 of 535
 scan shift, 8 chains                           pass                        pass
 =============================================  ==========================  ==========================
 
@@ -133,4 +137,7 @@ at every corner, the worst ``g_link[1].u_bank.u_sram/dout1[16]`` at 108.4 fF aga
 the net whose global route guides run 780 um for a buffer 34 um across and 13 um up. The worst antenna ratio is on an SRAM chip-select pin,
 whose gate area is the 0.06 um2 that the run-time LEF gives every macro input. The routing check's only failure was
 the pending row for r10's spacing markers, which is removed.
+
+One port register of clk_core, ``g_link[3].u_pipe.output_hit[41]``, now stands 0.689 ns after its clock's mean of
+4.054 ns against 0.5 ns, where r10 met port skew in func.
 

@@ -36,7 +36,7 @@ constraints put on each clock pin.
 | clk_core insertion, skew, one region open alone | 3.5 ns, 0.7 ns | 4.626 to 4.980 ns, 0.937 to 1.291 ns: missed | r11 final stage of a copy of the detailed route, `b9879c1` |
 | Region mean clk_core latency | within 0.25 ns of the trunk plan (2.8 ns) | 3.692 to 4.352 ns: missed | r11 final stage of a copy of the detailed route, `b9879c1` |
 | clk_col insertion, skew | 3.0 ns, 0.6 ns | 4.373 ns, 2.157 ns: missed (r10: 4.375 ns, 2.167 ns) | r11 final stage of a copy of the detailed route, `b9879c1` |
-| Clock slew at tt_025C_1v80, port skew | 150 ps; port registers within 3% of the period or 0.5 ns of their clock's mean | 407 of 16,825 clock pins over, worst 206.3 ps; port skew met in func (clk_core 0.474 ns, clk_col 0.386 ns), clk_col 1.643 ns against 1.5 ns in shift on 25 registers on scan paths (sign-off `clocks`; r07: 8,644 pins, 776.5 ps) | r10 final stage of the detailed route |
+| Clock slew at tt_025C_1v80, port skew | 150 ps; port registers within 3% of the period or 0.5 ns of their clock's mean | 388 of 16,825 clock pins over, worst 203.9 ps; port skew in func missed on clk_core by one register (0.689 ns against 0.5 ns), in shift on clk_col (1.630 ns against 1.5 ns on 22 registers on scan paths) (sign-off `clocks`; r10: 407 pins, worst 206.3 ps, func met, shift 1.643 ns) | r11 final stage of a copy of the detailed route, `b9879c1` |
 | Setup, ss_100C_1v60, func | 0 ns | -0.261 ns, 8 endpoints, TNS -0.939 ns (sign-off `slack`; r10: -0.453 ns, 7 endpoints, TNS -1.108 ns); -0.550 ns on global routes (r10: -0.623 ns) | r11 final stage of a copy of the detailed route, `b9879c1` |
 | Hold and removal, func and shift | 0 ns | met at every corner in both modes, with removal and output hold (sign-off `slack`; r10: -0.021 ns tt, -0.010 ns ff on 2 scan paths) | r11 final stage of a copy of the detailed route, `b9879c1` |
 | Global route overflow, met1 to met4 | none | none | r10, r11 |
@@ -106,9 +106,10 @@ minutes); the slow rounds' markers lay in the merger's part of the lower band. T
 antenna round and copied, and the route stage was stopped in that round so that sign-off could run on the copy's
 final stage, so the changed antenna round is not yet tried and `make` has no final database of r11. On that copy,
 sign-off found setup -0.261 ns on 8 endpoints (TNS -0.939 ns), hold, removal and output hold met at every corner in
-both modes, no slew miss and 6 capacitance misses on SRAM read data pins, 215 antenna nets, and routing and
-parasitics passing; the scan shift simulation passes on its netlist. The kit's DRC and LVS decks were not run on
-r11.
+both modes, no slew miss and 6 capacitance misses on SRAM read data pins, 215 antenna nets, 388 clock pins over the
+clock slew limit (worst 203.9 ps), port skew missed on one clk_core register in func (0.689 ns) and on clk_col in
+shift (1.630 ns), and routing and parasitics passing; the scan shift simulation passes on its netlist. The kit's DRC
+and LVS decks were not run on r11.
 
 The clock trees miss their latency targets. At ss_100C_1v60 every buffer costs 0.3 ns or more, the regional gates
 see the clock at 1.8 to 2.6 ns, and balance brings every region towards the latest, at 3.69 to 4.35 ns on r11's

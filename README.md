@@ -148,8 +148,8 @@ The test command, which CI runs from a clean checkout, is:
     make ci
 
 It runs the bench, the coverage check and the mutant check through `signoff`, synthesis through global placement,
-the early sign-off run on the placed database and the floorplan check. From a clean clone of commit `41e1b96` with
-an empty `HOME` it passed in about 18 minutes on this machine's 15 cores, beside a flow build. Other targets:
+the early sign-off run on the placed database and the floorplan check. From a clean clone of commit `15abc45` with
+an empty `HOME` it passed in about 28 minutes on this machine's 15 cores, beside a detailed route on fourteen threads. Other targets:
 
 | Command | Result |
 |---|---|

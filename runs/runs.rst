@@ -32,6 +32,10 @@ r10    4c1b33b   detailed route, port   -0.453     -1.1        -0.021 / -0.010  
 r11    4c1b33b   detailed route, macro  -0.261     -0.9        met (every corner)   0         0      52%
                  output buffers, hold
                  margin 0.15 ns
+r12    4c1b33b   final database and     -0.256     -1.0        met (every corner)   0         0      52%
+                 GDS, one antenna
+                 round, whole sign-off
+                 run
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -58,4 +62,9 @@ and its utilization is the global route stage's.
 Run r11 rebuilt the block from the committed files with the flow of commits ``82e3bd3``, ``508771e`` and
 ``b9879c1`` (``runs/r11_macro_buffers.rst``). As for r10, its figures are sign-off's on the final stage of a copy of
 its detailed route taken before the antenna round (hold is met at ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80), its
+DRC column is sign-off's ``routing`` check, and its utilization is the global route stage's.
+
+Run r12 rebuilt r11's flow from the committed files of commit ``76363ef`` with ``make gds`` through the route
+stage's antenna round, the final stage and the GDS (``runs/r12_final_database.rst``). Its figures are those of the
+whole recorded sign-off run on its final database (hold is met at ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80), its
 DRC column is sign-off's ``routing`` check, and its utilization is the global route stage's.

@@ -157,9 +157,11 @@ macro outputs buffered                         64                          70
 utilization after repair                       52%                         52%
 =============================================  ==========================  ==========================
 
-Its detailed route, started on eight threads once the whole sign-off run of r12 was under way, was stopped
-unfinished when this record was written. Its first rounds left fewer violations, for about half of the processor
-time a round (processor time counts every thread, so it compares runs on eight and fourteen threads only roughly):
+Its detailed route ran on eight threads beside r12's sign-off run. It ended with no violations after 15 rounds in
+42 min 11 s (4 h 54 min of processor time), against r12's 33 rounds in 1 h 56 min on fourteen threads (12 h 9 min
+of processor time), with 7,011,802 um of wire (r12: 7,279,007 um) and 702,725 vias (713,705); 244 nets broke an
+antenna rule on its wires (r12: 215), and the antenna round put in 643 diodes (r12: 477). Processor time counts every
+thread, so it compares runs on eight and fourteen threads only roughly:
 
 =====  ==========================  ==========================
 Round  r12 (density 0.60, 14        trial (density 0.45, 8
@@ -169,8 +171,12 @@ Round  r12 (density 0.60, 14        trial (density 0.45, 8
 1      75,004, 1 h 46 min           63,591, 60 min
 2      69,613, 1 h 55 min           57,580, 58 min
 3      22,061, 2 h 33 min           13,097, 1 h 14 min
+4      9,073                        2,894, 21 min
+5      5,110                        1,099, 8 min
+14     168                          0
 =====  ==========================  ==========================
 
-The trial is not in the flow: its setup after the clock tree stage is 0.18 ns worse than r12's, and its detailed
-route has not been seen to end, nor its sign-off figures; a run that places at 0.45 and routes to the end would
-decide it.
+The trial's antenna round ended with no violations after 14 rounds in 15 min 23 s and left 31 antenna nets on the
+router's check (r12: 34); its route stage took 1 h 8 min against r12's 2 h 48 min. The trial is not in the flow: its
+setup after the clock tree stage is 0.18 ns worse than r12's, and no whole sign-off run has judged its final
+database yet. Placing at 0.45 is the change to take through a whole run next.

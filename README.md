@@ -135,9 +135,10 @@ Detailed routing spends most of its time in the middle of the lower band, where 
 pairwise compare sit at the mouth of the channel between banks 3 and 4; global routing there is at its capacity
 (taking 5% of met1 from the densest windows left overflow), and the markers are met1 shorts at the pins. A trial
 that places the block at a global placement density of 0.45 in place of 0.60 reached the global route stage with
-4% less routing demand and setup at -0.419 ns (TNS -2.02 ns) against -0.550 ns (TNS -7.53 ns); its detailed route,
-stopped unfinished, left 13,097 violations after round 3 against 22,061, for about half the processor time a round.
-It is not in the flow yet (`runs/r12_final_database.rst`).
+4% less routing demand and setup at -0.419 ns (TNS -2.02 ns) against -0.550 ns (TNS -7.53 ns), and its detailed
+route ended with no violations after 15 rounds in 42 minutes on eight threads, against r12's 33 rounds in 1 h 56 min
+on fourteen. It is not in the flow yet: its setup after the clock tree stage is 0.18 ns worse than r12's, and no
+sign-off run has judged it (`runs/r12_final_database.rst`).
 
 RTL is frozen at commit `4c1b33b`. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -171,8 +172,8 @@ The test command, which CI runs from a clean checkout, is:
     make ci
 
 It runs the bench, the coverage check and the mutant check through `signoff`, synthesis through global placement,
-the early sign-off run on the placed database and the floorplan check. From a clean clone of commit `15abc45` with
-an empty `HOME` it passed in about 28 minutes on this machine's 15 cores, beside a detailed route on fourteen threads. Other targets:
+the early sign-off run on the placed database and the floorplan check. From a clean clone of commit `d3d8517` with
+an empty `HOME` it passed in 13 minutes on this machine's 15 cores, beside a detailed route on eight threads. Other targets:
 
 | Command | Result |
 |---|---|

@@ -179,4 +179,8 @@ Round  r12 (density 0.60, 14        trial (density 0.45, 8
 The trial's antenna round ended with no violations after 14 rounds in 15 min 23 s and left 31 antenna nets on the
 router's check (r12: 34); its route stage took 1 h 8 min against r12's 2 h 48 min. The trial is not in the flow: its
 setup after the clock tree stage is 0.18 ns worse than r12's, and no whole sign-off run has judged its final
-database yet. Placing at 0.45 is the change to take through a whole run next.
+database yet. Its final stage and ``signoff run --only slack,electrical,antenna,routing`` ran on it once the
+route stage ended: setup met at every corner (worst +0.206 ns, against r12's -0.256 ns); hold missed by -0.011 ns at
+tt_025C_1v80 and -0.005 ns at ff_n40C_1v95 on 3 scan paths from link 6's pipe to the merger's buffer 6, in both
+modes; 2 slew misses at ss_100C_1v60 (1.549 ns against 1.5 ns, at ``wire20649/A``) and no capacitance miss; 31
+antenna nets; routing passes. Placing at 0.45 is the change to take through a whole run next.

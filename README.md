@@ -137,8 +137,9 @@ pairwise compare sit at the mouth of the channel between banks 3 and 4; global r
 that places the block at a global placement density of 0.45 in place of 0.60 reached the global route stage with
 4% less routing demand and setup at -0.419 ns (TNS -2.02 ns) against -0.550 ns (TNS -7.53 ns), and its detailed
 route ended with no violations after 15 rounds in 42 minutes on eight threads, against r12's 33 rounds in 1 h 56 min
-on fourteen. It is not in the flow yet: its setup after the clock tree stage is 0.18 ns worse than r12's, and no
-sign-off run has judged it (`runs/r12_final_database.rst`).
+on fourteen. On its final stage, `signoff run --only slack,electrical,antenna,routing` found setup met (+0.206 ns),
+hold missed by 0.011 ns on 3 scan paths, 2 slew and no capacitance misses, and 31 antenna nets. It is not in the
+flow yet, and no whole sign-off run has judged it (`runs/r12_final_database.rst`).
 
 RTL is frozen at commit `4c1b33b`. Later RTL changes need a reason from a report, a review or a failing test.
 

@@ -108,7 +108,8 @@ proc pin_centre {iterms} {
 # Later clocks for some sinks of a leaf
 # ----------------------------------------------------------------------------
 # A leaf buffer goes ahead of the given sinks on their leaf, and delay cells
-# ahead of that, up to the given delay by the cells' estimated delays.
+# ahead of that, up to the given delay by the cells' estimated delays, which
+# the chain may pass by the given overshoot at most.
 # Parasitics are estimated once after all insertions,
 # since an estimate after each cell took most of a minute a leaf. The
 # planned delay is returned.
@@ -116,7 +117,7 @@ set leaf_buffer ${cell_prefix}__clkbuf_8
 dict set delay_estimate $leaf_buffer 0.30
 set retimed 0
 
-proc delay_sinks {pins delay} {
+proc delay_sinks {pins delay {overshoot 0.1}} {
     global block leaf_buffer retimed delay_cells delay_estimate
     set net [[lindex $pins 0] getNet]
     set sta_pins {}
@@ -135,7 +136,7 @@ proc delay_sinks {pins delay} {
     while {$delay - $planned > 0.1} {
         set cell ""
         foreach candidate $delay_cells {
-            if {[dict get $delay_estimate $candidate] <= $delay - $planned + 0.1} {
+            if {[dict get $delay_estimate $candidate] <= $delay - $planned + $overshoot} {
                 set cell $candidate
                 break
             }
@@ -169,6 +170,54 @@ proc group_by_leaf {pins} {
     }
     return $leaves
 }
+
+# ----------------------------------------------------------------------------
+# Early leaves
+# ----------------------------------------------------------------------------
+# On run r15 the always-on gates nearest the pin clocked their registers
+# from 2.641 ns, 0.31 ns below the trunk plan's band, and those registers
+# set the skew of every set of open gates (0.993 ns with every gate open,
+# up to 0.855 ns with one region open alone). A clk_core leaf whose earliest
+# register lies below the band gets delay toward the plan's mean, by no
+# more than keeps its latest register inside the band. Later leaves are
+# never padded.
+set band_floor   [expr {$trunk_latency - $trunk_tolerance}]
+set band_ceiling [expr {$trunk_latency + $trunk_tolerance}]
+set early_leaves {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst isBlock] || [is_clock_gate $inst] || [$clock getNet] eq "NULL"} {
+        continue
+    }
+    set clocks [get_property [sta_pin $clock] clocks]
+    if {[llength $clocks] != 1 || [get_full_name $clocks] ne "clk_core"} {
+        continue
+    }
+    dict lappend early_leaves [[$clock getNet] getName] $clock
+}
+set trimmed 0
+dict for {leaf pins} $early_leaves {
+    set first 1e9
+    set last  0.0
+    foreach iterm $pins {
+        set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+        set first [expr {min($first, $arrival)}]
+        set last  [expr {max($last, $arrival)}]
+    }
+    if {$first >= $band_floor} {
+        continue
+    }
+    set delay [expr {min($trunk_latency - [mean_latency $pins], $band_ceiling - $last)}]
+    if {$delay < [dict get $delay_estimate $leaf_buffer]} {
+        puts [format "early leaves: %s from %.3f ns left alone, room %.3f ns" $leaf $first $delay]
+        continue
+    }
+    puts [format "early leaves: %d sinks of %s from %.3f ns delayed by %.3f ns as planned" \
+        [llength $pins] $leaf $first [delay_sinks $pins $delay 0.0]]
+    incr trimmed
+}
+estimate_parasitics -placement
+puts "early leaves: $trimmed leaves delayed"
 
 # ----------------------------------------------------------------------------
 # Port registers
@@ -357,21 +406,41 @@ dict for {name values} $skew_registers {
 set skew_report [open $build/reports/9_cts_skew.rpt w]
 puts $skew_report [format "setup wns before useful skew %.3f ns" $skew_before]
 puts $skew_report [format "%-60s %6s %8s %8s %8s" leaf sinks need room added]
+# The room is a bound, not an aim. On run r15 every leaf got at least the
+# leaf buffer's 0.30 ns, though some had 0.2 ns of room, and the latest
+# clk_core sinks came to 3.634 ns against the ceiling of 3.45 ns. A leaf
+# whose room is less than the leaf buffer's delay is left alone, and the
+# chain never passes the room.
 set skew_count 0
 dict for {leaf values} $skew_leaves {
     lassign $values need room pins
     set delay [expr {min($need, $room)}]
-    if {$delay < $skew_least} {
+    if {$delay < $skew_least || $room < [dict get $delay_estimate $leaf_buffer]} {
         puts $skew_report [format "%-60s %6d %8.3f %8.3f %8s" $leaf [llength $pins] $need $room skipped]
         continue
     }
-    set added [delay_sinks $pins $delay]
+    set added [delay_sinks $pins $delay 0.0]
     puts [format "useful skew: %d sinks of %s delayed by %.3f ns" [llength $pins] $leaf $added]
     incr skew_count
     puts $skew_report [format "%-60s %6d %8.3f %8.3f %8.3f" $leaf [llength $pins] $need $room $added]
 }
 estimate_parasitics -placement
 puts $skew_report [format "setup wns after useful skew %.3f ns, %d leaves" [worst_slack -max] $skew_count]
+
+# Measured arrivals against the ceiling
+dict for {leaf values} $skew_leaves {
+    lassign $values need room pins
+    foreach iterm $pins {
+        if {[$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+        if {$arrival > $skew_ceiling} {
+            puts $skew_report [format "over ceiling %.3f ns: %s at %.3f ns" $skew_ceiling \
+                [[$iterm getInst] getName] $arrival]
+        }
+    }
+}
 close $skew_report
 
 # ----------------------------------------------------------------------------

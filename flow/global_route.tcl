@@ -29,8 +29,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_dont_use [get_lib_cells */${cell_prefix}__and2_0]
 puts "global route: $swapped and2_0 cells swapped for and2_1"
 
-set route_hold_margin 0.15
-
 proc report_slack {name} {
     set summary {}
     foreach {corner library rules} $::corners {
@@ -45,18 +43,8 @@ proc report_slack {name} {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Clock nets route on met3 and met4 only. Given met1 to met4, the router put
-# the trunk's long horizontal runs on met1, whose resistance made the branches
-# to the bank channels up to 1 ns slower than the engine's on the global
-# routes, and hold repair found 2,470 endpoints (run r14). On met3 and met4
-# the same tree left hold at -0.043 ns with a TNS of -0.1 ns.
-set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
-
-# A fifth of each layer is held back for pin access and vias. Larger shares
-# on the lower layers (0.6 on met1 down to 0.15 on met4) left the engine and
-# the middle bank channel overflowing. The share is set only for routing,
-# because the placer would read it too and spread the cells.
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.2
+source flow/route_layers.tcl
+route_layers
 
 set_placement_padding -masters ${cell_prefix}__conb_1 -left 1 -right 1
 # The router stops after 50 rounds of rerouting with what overflow is left,
@@ -90,13 +78,12 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_design.rpt
 
 # Setup repair takes every violating endpoint, not only the worst: run r09
-# left 39 endpoints failing on its detailed route. Hold repair keeps a wider
-# margin here than before the routes, because r09's detailed routes lost up
-# to 0.1 ns of hold against the global routes' estimate, and r10's up to
-# 0.12 ns.
+# left 39 endpoints failing on its detailed route. Hold is repaired in a
+# session of its own after this stage (flow/global_route_hold.tcl). Here it
+# took about 50 minutes on run r15 and then left work for that session,
+# which on run r12 mended alone what this stage had left.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_timing.rpt

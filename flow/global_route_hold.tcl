@@ -16,7 +16,8 @@ lappend corners typical tt_025C_1v80 nom
 open_stage 10_global_route
 set_dont_use [get_lib_cells */${cell_prefix}__and2_0]
 
-set_routing_layers -signal $min_layer-$max_layer -clock met3-$max_layer
+source flow/route_layers.tcl
+route_layers
 estimate_parasitics -global_routing
 set before [worst_slack -min]
 # The margin is 0.15 ns: run r10's detailed route lost up to 0.12 ns of

@@ -10,7 +10,7 @@ source flow/lib.tcl
 # -1.097 ns at ss_100C_1v60 on the link capture registers' input paths
 # (RSZ-0064). The same repair in a session of its own, on the saved global
 # routes, mended every endpoint. It runs last, after the shift mode's, at
-# all three corners and with the margin of the global route stage.
+# all three corners, with the margin set in flow/route_layers.tcl.
 set ::clock_tree_built 1
 lappend corners typical tt_025C_1v80 nom
 open_stage 10_global_route
@@ -20,10 +20,7 @@ source flow/route_layers.tcl
 route_layers
 estimate_parasitics -global_routing
 set before [worst_slack -min]
-# The margin is 0.15 ns: run r10's detailed route lost up to 0.12 ns of
-# hold against these global routes' estimate on two scan paths that had
-# been repaired to +0.1 ns.
-repair_timing -hold -hold_margin 0.15
+repair_timing -hold -hold_margin $route_hold_margin
 global_route -start_incremental
 set_placement_padding -masters ${cell_prefix}__conb_1 -left 1 -right 1
 detailed_placement

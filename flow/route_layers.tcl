@@ -1,6 +1,6 @@
 # ============================================================================
 # route_layers.tcl
-# Routing layers and global route shares
+# Routing layers, global route shares and hold margin
 # ============================================================================
 
 # Share of each layer that global routing holds back for pin access and
@@ -29,3 +29,11 @@ proc route_layers {} {
         set_global_routing_layer_adjustment $layer $share
     }
 }
+
+# Hold margin of the repair sessions on the global routes. Run r10's detailed
+# route lost up to 0.12 ns of hold against the global routes' estimate, with
+# the trunk on met1 and met2, so the sessions used 0.15 ns. On run r15, with
+# the trunk on met3 and met4, 1,071 endpoints lay within 0.15 ns and the
+# repair spent 50 minutes on one core. The margin is now 0.10 ns, and hold
+# that the detailed routes lose beyond it is left to the ECO stage.
+set route_hold_margin 0.10

@@ -42,6 +42,9 @@ r14    430ff3e   global route, stopped  -0.251     -0.5        -1.043 / not read
                  in hold repair
 r15    dc34749   global route, stopped  -0.061     -0.1        -0.011 / +0.006      0         none   not read
                  in antenna repair
+r17    18190d8   clock tree stage's     -0.189     -1.8        +0.048 / +0.051      none      none   not read
+                 repair, global route
+                 trials
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -84,3 +87,7 @@ those after setup repair on the global routes, and its hold is that before hold 
 
 Run r15 continued r14's checkout with clock nets held to met3 and met4 (``runs/r15_global_route.rst``). Its setup
 figures are those after setup repair on the global routes, and its hold those before hold repair, at ss and ff.
+
+Run r17 ran the tree stage's new repair on r15's clock tree and tried three sets of global route shares on the
+result, by global routing alone (``runs/r17_tree_repair_route_shares.rst``). Its figures are the tree stage's after
+repair, on placement parasitics; its overflow column is that of the shares that the flow took.

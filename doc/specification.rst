@@ -514,9 +514,12 @@ The trunk is balanced by sizing alone. From the pin down, each trunk cell takes 
 arrival at the leaf inputs below it nearest the median of its clock's cells at that level, with its output edge kept
 within 0.30 ns. Each clock gate is then sized in the same way, and each leaf by the mean arrival at its sinks against
 the median over all sinks of its clock. The trunk plan, with each region's gate and planned mean latency, is the
-file ``flow/trunk_plan.tcl``, which the flow and the clock report read. A port register earlier than its clock's mean
-by more than 0.2 ns, and a register that misses setup at the clock tree stage, gets one more buffer and delay cells
-below its leaf, up to its clock's latest sink.
+file ``flow/trunk_plan.tcl``, which the flow and the clock report read. After the tree, a clk_core leaf whose earliest
+register lies below the planned band gets one more buffer and delay cells toward the planned mean, as far as its
+latest register stays inside the band. A port register earlier than its clock's mean by more than 0.2 ns gets delay
+in the same way, up to its clock's mean. A register that misses setup at the clock tree stage gets a later clock only
+where the room left by the paths that it launches, its clock's latest sink and the top of the planned band holds the
+leaf buffer, and never past that room.
 
 Insertion delay is the latest clock arrival at a register or macro clock pin at ss_100C_1v60 with the 5% late derate
 on cells and wires, counted from the clock pin with the ``clkbuf_8`` driver that the constraints give it. Skew is the

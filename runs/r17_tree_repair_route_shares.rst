@@ -46,6 +46,12 @@ whose path runs through four clkinv_16 stages (0.415, 0.422, 0.399 and 0.295 ns)
 clkbuf_16 leaf (0.384 ns). Every one of them is at the fastest size that the sizing pass offers, so the miss is in
 the structure of the branch and not in its sizes.
 
+A third trial for clk_col's insertion delay built the tree again on the same placement with each clk_col gate clone
+driving at most two leaves instead of four, to lighten the gate outputs (the word gate above took 0.570 ns into
+0.080 pF over three leaves). The extra clones loaded the tap inverters instead, and clk_col came out at 2.441 to
+3.165 ns (insertion 3.165 ns, skew 0.724 ns), worse on both counts, so the change was not taken. With r13's four- and
+six-stage trunks, this is the third attempt at the clk_col insertion limit; the miss stays in ``signoff/pending``.
+
 Global route shares
 -------------------
 

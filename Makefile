@@ -165,7 +165,7 @@ ROUTE_LIBS := $(foreach macro,$(MACROS),$(BUILD)/lib/$(macro)_typical.lib)
 $(eval $(call stamp,global_route,$(BUILD)/9_cts.odb flow/global_route.tcl flow/global_route_shift.tcl flow/global_route_hold.tcl \
     flow/route_layers.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
 $(eval $(call stamp,route,$(BUILD)/10_global_route.odb flow/route.tcl flow/route_antennas.tcl $(LIBRARY) $(SDC)))
-$(eval $(call stamp,eco,$(BUILD)/10_route.odb flow/extract.tcl flow/eco.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
+$(eval $(call stamp,eco,$(BUILD)/10_route.odb flow/extract.tcl flow/eco.tcl flow/route_layers.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
 $(eval $(call stamp,final,$(BUILD)/10_route.odb flow/finish.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def scripts/stream_gds.py))
 $(eval $(call stamp,abstract,$(BUILD)/6_final.odb scripts/view_abstract.tcl $(LIBRARY)))

@@ -191,7 +191,8 @@ foreach net [$block getNets] {
 }
 set trunks_rerouted {}
 
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+source flow/route_layers.tcl
+route_layers
 global_route -start_incremental
 
 # The legalizer builds its grid when it first runs, and insert_buffer, which

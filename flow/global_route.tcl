@@ -88,6 +88,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_timing.rpt
 
+# The repaired block is saved ahead of antenna repair, which ends the most
+# runs of this stage that fail.
+save_stage 10_1_timing
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
@@ -107,6 +111,15 @@ foreach net [[ord::get_db_block] getNets] {
 repair_antennas ${cell_prefix}__diode_2 -iterations 5 -ratio_margin 30
 foreach net $untouched {
     $net setDoNotTouch 1
+}
+
+# On run r18 the session held no global routes after the repair's last
+# round, which placed one diode, and the next estimate stopped the stage
+# (EST-0005). The block is then routed again, diodes and all.
+if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "antennas: no global routes after repair ($message), routed again"
+    global_route -congestion_report_file $build/reports/10_congestion_reroute.rpt \
+        -congestion_iterations 50 -allow_congestion
 }
 
 # Diodes load their nets: on run r09's global routes, up to eight diodes on

@@ -45,6 +45,11 @@ r15    dc34749   global route, stopped  -0.061     -0.1        -0.011 / +0.006  
 r17    18190d8   clock tree stage's     -0.189     -1.8        +0.048 / +0.051      none      none   not read
                  repair, global route
                  trials
+r18    56a3ca3   global route, stopped  -2.268     -1,165.3    -0.017 / -0.005      0         none   not read
+                 after antenna repair
+r19    56a3ca3   clean rebuild, equal   -2.268     -1,165.3    -0.017 / -0.005      0         none   not read
+                 to r18, stopped in
+                 global route
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -91,3 +96,6 @@ figures are those after setup repair on the global routes, and its hold those be
 Run r17 ran the tree stage's new repair on r15's clock tree and tried three sets of global route shares on the
 result, by global routing alone (``runs/r17_tree_repair_route_shares.rst``). Its figures are the tree stage's after
 repair, on placement parasitics; its overflow column is that of the shares that the flow took.
+
+Runs r18 and r19 stopped in the global route stage (``runs/r18_global_route_stop.rst``). Their setup figures are
+those at the start of setup repair on the global routes, and their hold those before repair, at ss and ff.

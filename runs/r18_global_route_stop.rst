@@ -1,0 +1,54 @@
+=============================================
+Runs r18 and r19: Global Route Stage Stopped
+=============================================
+
+Run r18 was a ``make signoff`` on run r15's checkout with the changes of run r17 (commits ``18190d8`` and
+``56a3ca3``): the tree stage's new repair, the global route shares of 0.45, 0.35, 0.1 and 0.1, hold repaired only in
+the two hold sessions, at 0.10 ns. Content stamps kept r15's synthesis, placement and tree, so it began with the
+tree stage's repair. Run r19 was the same commit from a clean clone with an empty build folder, started 30 minutes
+later to give the release run.
+
+Clean rebuild
+-------------
+
+r19 rebuilt every stage from the committed files. Its databases up to the clock tree stage were bit for bit those of
+r18 (equal SHA-256 of ``1_synth.v``, ``5_global_place.odb``, ``8_legal_repair.odb``, ``9_1_tree.odb`` and
+``9_cts.odb``), and its global route stage printed the same figures as r18's before repair. r19 was stopped in setup
+repair once r18 had failed, since it would have failed at the same point.
+
+Global route stage
+------------------
+
+=============================================  ============================  ============================
+Figure, ss_100C_1v60                           r15 (``dc34749``)             r18 (``56a3ca3``)
+=============================================  ============================  ============================
+overflow after global routing                  none                          none
+setup before repair                            -3.248 ns, TNS -231 ns        -4.226 ns, TNS -465 ns
+hold before repair                             -0.011 ns                     -0.017 ns
+electrical repair                              130 capacitance misses,       192 capacitance misses,
+                                               555 buffers, 963 resized      732 buffers, 1,076 resized
+setup at the start of setup repair             -1.730 ns, 254 endpoints      -2.268 ns, 308 endpoints
+diodes placed on the global routes             none (stopped, ODB-0373)      898, 144, 30 and 1 in four
+                                                                             rounds
+=============================================  ============================  ============================
+
+The setup on the global routes starts 0.5 ns worse than r15's, because the registers whose room was below the leaf
+buffer's delay no longer get a later clock (run r17), and the shares lengthen the wire by 6%. The electrical repair
+took about 31 minutes and the setup repair about 40, both on one core.
+
+After its fourth round, which placed one diode, antenna repair left the session without global routes, and the
+stage stopped after 5,112 s::
+
+  [INFO GRT-0015] Inserted 1 diodes.
+  [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+  Error: global_route.tcl, 115 EST-0005
+
+Run r12's repair, with the same command, ended its fifth round with diodes placed and routes in place. The stage now
+routes the block again when the estimate after antenna repair finds no routes, and it saves the block after timing
+repair (``10_1_timing.odb``), so that a later failure no longer costs the repair (commit ``d374b53``).
+
+Not reached
+-----------
+
+Neither run saved a global route database. The hold sessions, the detailed route and everything after it were not
+reached.

@@ -14,8 +14,8 @@ owner and the review table.
 
 The table below holds the specification's targets against the latest measured results, with the run and commit
 behind each figure. Run r12 is the last run taken to a final database and a whole sign-off run (RTL `4c1b33b`, flow
-`b9879c1`, rebuilt from `76363ef`). Run r13 is the equal-path clock trunk at the clock tree stage, on placement
-parasitics before routing; its trial 8 ran on the placed database of run r14. Runs are recorded in `runs/`, and every miss stands in `signoff/pending`.
+`b9879c1`, rebuilt from `76363ef`). Run r17 is the equal-path clock trunk at the clock tree stage after its repair,
+on placement parasitics before routing. Runs are recorded in `runs/`, and every miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -25,10 +25,10 @@ parasitics before routing; its trial 8 ran on the placed database of run r14. Ru
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | sign-off `coverage`, `cd466f4` |
 | Starting utilization | 46% | 46.01% | r12, `scripts/utilization.tcl` |
 | Die area | 7,405,000 um2 at most | 7,404,560 um2 (6,607.44 x 1,120.64 um), frozen in the floorplan | r12; fixed from `275df71` |
-| clk_core insertion, skew, every gate open | 3.5 ns, 0.7 ns | 3.461 ns, 0.821 ns at the clock tree stage: skew missed (r13 trial 6 on r13's placement: 3.485 ns, 0.673 ns; r12 final database, old trunk: 5.001 ns, 1.704 ns) | r13 trial 8 on r14's placement, `399ae6c` |
-| clk_core, one region open alone | 3.5 ns, 0.7 ns | 3.461 ns at most; skew 0.747 to 0.821 ns in the engine and links 2 and 3, met elsewhere | r13 trial 8, `399ae6c` |
-| Region mean clk_core latency | trunk plan (3.20 ns) within 0.25 ns | 3.08 to 3.26 ns | r13 trial 8, `399ae6c` |
-| clk_col insertion, skew | 3.0 ns, 0.6 ns | 3.115 ns, 0.604 ns at the clock tree stage: missed (r12: 4.370 ns, 2.152 ns) | r13 trial 8, `399ae6c` |
+| clk_core insertion, skew, every gate open | 3.5 ns, 0.7 ns | 3.461 ns, 0.682 ns at the clock tree stage after its repair, not yet on a routed database (r12 final database, old trunk: 5.001 ns, 1.704 ns) | r17, `18190d8` |
+| clk_core, one region open alone | 3.5 ns, 0.7 ns | met for every region at the clock tree stage | r17, `18190d8` |
+| Region mean clk_core latency | trunk plan (3.20 ns) within 0.25 ns | 3.12 to 3.26 ns at the clock tree stage | r17, `18190d8` |
+| clk_col insertion, skew | 3.0 ns, 0.6 ns | 3.115 ns, 0.554 ns at the clock tree stage: insertion missed after three attempts (r12: 4.370 ns, 2.152 ns) | r17, `18190d8` |
 | Clock slew at tt_025C_1v80, port skew | 150 ps; sign-off's port skew | 368 clock pins over, worst 203.9 ps; port skew missed by one clk_core register in func and on clk_col in shift | r12 final database |
 | Setup, ss_100C_1v60, func | 0 ns | -0.256 ns, 10 endpoints, TNS -1.011 ns | r12 final database |
 | Hold and removal, both modes | 0 ns | met at every corner, worst +0.016 ns | r12 final database |
@@ -46,13 +46,15 @@ parasitics before routing; its trial 8 ran on the placed database of run r14. Ru
 The block is not signed off. Run r12's whole sign-off run ended `SIGNOFF OPEN`, with `antenna`, `slack`, `clocks`
 and `electrical` open. Since then the flow has the equal-path clock trunk of the specification's section 9.3, a
 placement density of 0.45, buffers at every SRAM output before placement, antenna rounds repeated on the detailed
-route and signal wires held to 600 um, and the link regions wake from the capture register's valid. At the clock tree
-stage clk_core meets its insertion and region targets but misses its skew limit by 0.12 ns, and clk_col misses its
-insertion limit by 0.12 ns. With clock nets held to met3 and met4, run r15's global routes reached setup -0.061 ns
-after repair (r12: -0.550 ns) without overflow, then stopped in antenna repair on a dont_touch trunk net (fixed in
-`4243135`), so no routed run has the new trunk yet (`runs/r15_global_route.rst`). The scripted ECO stage refuses its rounds on
-r12's route, because every detailed route of that older database with the installed OpenROAD cuts 12 trunk nets
-(`runs/r16_eco_on_r12.rst`).
+route, signal wires held to 600 um, link regions woken from the capture register's valid, clock nets on met3 and
+met4, and global route shares that move a quarter of met1's demand to met3 and met4. At the clock tree stage
+clk_core now meets its insertion, skew and region targets (run r17), and clk_col misses its insertion limit by
+0.115 ns after three attempts. No run with the new trunk has reached the detailed route yet: run r18 stopped after
+its global route stage's antenna repair (EST-0005, fixed in `d374b53`), and a clean rebuild of the same commit (r19)
+reproduced r18's databases bit for bit up to the clock tree stage (`runs/r18_global_route_stop.rst`). The global
+route stage takes about 85 minutes, mostly in single-threaded repair, so a whole `make signoff` does not yet fit in
+three hours. The scripted ECO stage refuses its rounds on r12's route (`runs/r16_eco_on_r12.rst`) and is not in the
+chain.
 
 Known weaknesses of the bench are listed with the mutant survivors they leave. Inverting bit 1 of a link's committed
 count leaves the stall unchanged, because the stall compares the count with 16 and reads only bits 5 and 4. A link

@@ -81,20 +81,19 @@ the Boerne-HPU Block Specification, section 9.3, and each pin is assumed driven 
 ========  ==========  ==========  ======  ================================================================
 Clock     Pin         Functional  Shift   Trunk
 ========  ==========  ==========  ======  ================================================================
-clk_core  lower edge  75 MHz      20 MHz  ``clkbuf_16`` chain along the lower band both ways from the pin,
-                                          a repeater every 1,300 um. Each link region's tap rises through
-                                          the channel beside its bank to the region's gate. The engine
-                                          gate sits at the root, the member store and walk curve gates at
-                                          the end taps. Planned mean latency of every region 2.8 ns at ss.
-clk_col   upper edge  40 MHz      20 MHz  trunk along the upper band from the pin, one tap over the middle
-                                          of each bank, where the link's word and capture gates stand.
-                                          Planned insertion 2.6 ns at ss.
+clk_core  lower edge  75 MHz      20 MHz  equal-path inverter trunk of six stages: root at the pin, first
+                                          points at W/4 and 3W/4, second points at the odd bank channels,
+                                          a branch of equal stages into the engine; gates and their clones
+                                          at the taps, one leaf below every gate. Planned mean latency of
+                                          every region 3.20 ns at ss, within 0.25 ns.
+clk_col   upper edge  40 MHz      20 MHz  equal-path inverter trunk of four stages along the upper band;
+                                          the last inverter of each link drives up to twelve of its word
+                                          and capture gates. Insertion limit 3.0 ns at ss.
 clk_ahb   lower edge  50 MHz      20 MHz  local tree beside the AHB-Lite pins, not gated.
 ========  ==========  ==========  ======  ================================================================
 
-The table describes the trunks of run r12, whose final database is the one handed off. The flow now builds the
-equal-path trunks of the Boerne-HPU Block Specification, section 9.3, whose planned region mean is 3.20 ns. No routed
-database has them yet, so every figure of this section is still r12's.
+No routed database has these trunks yet. The figures of sections 3.2 onwards are run r12's, whose trunks were
+repeater chains along the bands with a planned region mean of 2.8 ns.
 
 3.2 Measured Latency
 --------------------

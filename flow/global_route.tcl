@@ -29,6 +29,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_dont_use [get_lib_cells */${cell_prefix}__and2_0]
 puts "global route: $swapped and2_0 cells swapped for and2_1"
 
+# The buffers at the SRAM read data pins are fixed where the floorplan query
+# put them, side by side along each macro edge. Repair that sized one up in
+# place grew it over its fixed neighbour, which no legalizer can move: run
+# r20 stopped on ten such overlaps (DPL-0033). They are kept from repair
+# from here on; repair may still buffer the nets that they drive.
+set held_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match macro_out_buf_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr held_buffers
+    }
+}
+puts "global route: $held_buffers SRAM read data buffers held from repair"
+
 proc report_slack {name} {
     set summary {}
     foreach {corner library rules} $::corners {

@@ -1,6 +1,6 @@
-=============================================
-Runs r18 and r19: Global Route Stage Stopped
-=============================================
+==================================================
+Runs r18, r19 and r20: Global Route Stage Stopped
+==================================================
 
 Run r18 was a ``make signoff`` on run r15's checkout with the changes of run r17 (commits ``18190d8`` and
 ``56a3ca3``): the tree stage's new repair, the global route shares of 0.45, 0.35, 0.1 and 0.1, hold repaired only in
@@ -52,3 +52,18 @@ Not reached
 
 Neither run saved a global route database. The hold sessions, the detailed route and everything after it were not
 reached.
+
+Run r20
+-------
+
+Run r20 was a ``make signoff`` at commit ``d374b53`` on r18's checkout, whose stamps kept r18's databases up to the
+clock tree stage. Its repair on the global routes gave r18's figures, and it saved ``10_1_timing.odb``. The estimate
+after antenna repair again found no global routes (EST-0005), and the stage routed the block again from the start,
+which ended with overflow left (GRT-0115). The electrical repair after it mended 198 slew and 29 capacitance misses
+with 119 buffers; 1,416 nets broke the antenna rule before the diodes and 855 after, counted on the new routes. The
+placement check that closes the stage then failed (DPL-0033): ten overlaps and ten padding misses, each at one of the
+fixed buffers on the SRAM read data pins (``macro_out_buf_98`` and ``macro_out_buf_422`` among them). Repair may size
+a fixed cell up in place, and such a buffer then covers its fixed neighbour along the macro edge, which no legalizer
+can move. The stage now holds those buffers from repair (``dont_touch`` on the instance; their nets can still be
+buffered) from its start (commit ``0e04f4e``). The machine that held r20's build was replaced before its logs were
+copied, so this record gives the figures read from the log while it ran.

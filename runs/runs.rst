@@ -50,6 +50,9 @@ r18    56a3ca3   global route, stopped  -2.268     -1,165.3    -0.017 / -0.005  
 r19    56a3ca3   clean rebuild, equal   -2.268     -1,165.3    -0.017 / -0.005      0         none   not read
                  to r18, stopped in
                  global route
+r20    d374b53   global route, stopped  -2.268     -1,165.3    -0.017 / -0.005      0         over   not read
+                 at the placement                                                             after
+                 check                                                                        reroute
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -97,5 +100,5 @@ Run r17 ran the tree stage's new repair on r15's clock tree and tried three sets
 result, by global routing alone (``runs/r17_tree_repair_route_shares.rst``). Its figures are the tree stage's after
 repair, on placement parasitics; its overflow column is that of the shares that the flow took.
 
-Runs r18 and r19 stopped in the global route stage (``runs/r18_global_route_stop.rst``). Their setup figures are
+Runs r18, r19 and r20 stopped in the global route stage (``runs/r18_global_route_stop.rst``). Their setup figures are
 those at the start of setup repair on the global routes, and their hold those before repair, at ss and ff.

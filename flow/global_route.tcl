@@ -32,16 +32,19 @@ puts "global route: $swapped and2_0 cells swapped for and2_1"
 # The buffers at the SRAM read data pins are fixed where the floorplan query
 # put them, side by side along each macro edge. Repair that sized one up in
 # place grew it over its fixed neighbour, which no legalizer can move: run
-# r20 stopped on ten such overlaps (DPL-0033). They are kept from repair
-# from here on; repair may still buffer the nets that they drive.
-set held_buffers 0
+# r20 stopped on ten such overlaps (DPL-0033). Held from repair by
+# dont_touch, they stopped it instead (RSZ-3006, run r21), since repair
+# buffers the short net from the SRAM pin to the buffer. They are therefore
+# released for the stage's legalizations, which move them by a few sites at
+# most, and fixed again where they end at its close.
+set released 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match macro_out_buf_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-        incr held_buffers
+        $inst setPlacementStatus PLACED
+        incr released
     }
 }
-puts "global route: $held_buffers SRAM read data buffers held from repair"
+puts "global route: $released SRAM read data buffers released for legalization"
 
 proc report_slack {name} {
     set summary {}
@@ -147,6 +150,14 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 set antennas_after [check_antennas -report_file $build/reports/10_antennas_after.rpt]
 puts "antennas: $antennas_before nets before repair, $antennas_after after"
 check_placement -verbose
+set fixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match macro_out_buf_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+    }
+}
+puts "global route: $fixed SRAM read data buffers fixed again"
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1,6 +1,6 @@
-==================================================
-Runs r18, r19 and r20: Global Route Stage Stopped
-==================================================
+=======================================================
+Runs r18, r19, r20 and r21: Global Route Stage Stopped
+=======================================================
 
 Run r18 was a ``make signoff`` on run r15's checkout with the changes of run r17 (commits ``18190d8`` and
 ``56a3ca3``): the tree stage's new repair, the global route shares of 0.45, 0.35, 0.1 and 0.1, hold repaired only in
@@ -67,3 +67,18 @@ a fixed cell up in place, and such a buffer then covers its fixed neighbour alon
 can move. The stage now holds those buffers from repair (``dont_touch`` on the instance; their nets can still be
 buffered) from its start (commit ``0e04f4e``). The machine that held r20's build was replaced before its logs were
 copied, so this record gives the figures read from the log while it ran.
+
+Run r21
+-------
+
+Run r21 rebuilt the block from the committed files of commit ``0e04f4e`` on a new machine, with an empty build
+folder. Its stages up to the clock tree took 27 minutes, and the global route stage printed r18's figures before
+repair (setup -4.226 ns, TNS -465.4 ns, hold -0.017 ns at ss_100C_1v60). The electrical repair then stopped the
+stage after 1,707 s::
+
+  [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'macro_out_buf_561/A' is dont_touch. Cannot insert a buffer.
+  [ERROR RSZ-3006] Failed to insert buffer before loads for net u_engine.u_members.dout1\[1\]
+
+Repair buffers the short net from an SRAM read data pin to its buffer, and a dont_touch load stops it. The buffers
+are now released to ``PLACED`` for the stage's legalizations, which move them by a few sites at most, and fixed
+again at its close (commit ``3f9446a``).

@@ -53,6 +53,8 @@ r19    56a3ca3   clean rebuild, equal   -2.268     -1,165.3    -0.017 / -0.005  
 r20    d374b53   global route, stopped  -2.268     -1,165.3    -0.017 / -0.005      0         over   not read
                  at the placement                                                             after
                  check                                                                        reroute
+r21    0e04f4e   global route, stopped  none       none        -0.017 / -0.005      0         none   not read
+                 in electrical repair
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -100,5 +102,5 @@ Run r17 ran the tree stage's new repair on r15's clock tree and tried three sets
 result, by global routing alone (``runs/r17_tree_repair_route_shares.rst``). Its figures are the tree stage's after
 repair, on placement parasitics; its overflow column is that of the shares that the flow took.
 
-Runs r18, r19 and r20 stopped in the global route stage (``runs/r18_global_route_stop.rst``). Their setup figures are
+Runs r18 to r21 stopped in the global route stage (``runs/r18_global_route_stop.rst``). Their setup figures are
 those at the start of setup repair on the global routes, and their hold those before repair, at ss and ff.

@@ -50,11 +50,13 @@ r18    56a3ca3   global route, stopped  -2.268     -1,165.3    -0.017 / -0.005  
 r19    56a3ca3   clean rebuild, equal   -2.268     -1,165.3    -0.017 / -0.005      0         none   not read
                  to r18, stopped in
                  global route
-r20    d374b53   global route, stopped  -2.268     -1,165.3    -0.017 / -0.005      0         over   not read
-                 at the placement                                                             after
-                 check                                                                        reroute
+r20    d374b53   global route, stopped  -2.268     -1,165.3    -0.017 / -0.005      left      none   not read
+                 at placement check
 r21    0e04f4e   global route, stopped  none       none        -0.017 / -0.005      0         none   not read
                  in electrical repair
+r22    3f9446a   global route stage     -0.513     -11.6       -0.023 / -0.004      left      none   not read
+                 saved; stopped in the
+                 hold session
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -104,3 +106,6 @@ repair, on placement parasitics; its overflow column is that of the shares that 
 
 Runs r18 to r21 stopped in the global route stage (``runs/r18_global_route_stop.rst``). Their setup figures are
 those at the start of setup repair on the global routes, and their hold those before repair, at ss and ff.
+
+Run r22 saved the first global route database with the equal-path trunk (``runs/r22_global_route_stage.rst``). Its
+figures are the stage's own after all its repairs, on global route parasitics.

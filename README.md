@@ -49,11 +49,7 @@ placement density of 0.45, buffers at every SRAM output before placement, antenn
 route, signal wires held to 600 um, link regions woken from the capture register's valid, clock nets on met3 and
 met4, and global route shares that move a quarter of met1's demand to met3 and met4. At the clock tree stage
 clk_core now meets its insertion, skew and region targets (run r17), and clk_col misses its insertion limit by
-0.115 ns after three attempts. No run with the new trunk has reached the detailed route yet: run r18 stopped after
-its global route stage's antenna repair (EST-0005, fixed in `d374b53`), and a clean rebuild of the same commit (r19)
-reproduced r18's databases bit for bit up to the clock tree stage (`runs/r18_global_route_stop.rst`). The global
-route stage takes about 85 minutes, mostly in single-threaded repair, so a whole `make signoff` does not yet fit in
-three hours. The scripted ECO stage refuses its rounds on r12's route (`runs/r16_eco_on_r12.rst`) and is not in the
+0.115 ns after three attempts. No run with the new trunk has reached the detailed route yet. Run r22 (`3f9446a`) saved the first global route database with it: setup -0.513 ns, TNS -11.6 ns and hold -0.023 ns at ss_100C_1v60 on global route parasitics, after runs r18, r20 and r21 stopped in the same stage (`runs/r18_global_route_stop.rst`, `runs/r22_global_route_stage.rst`). Its antenna repair still leaves the session without global routes, and the full route that follows ends with overflow. The global route stage takes about 98 minutes, mostly in single-threaded repair and antenna rounds, so a whole `make signoff` does not yet fit in three hours. The scripted ECO stage refuses its rounds on r12's route (`runs/r16_eco_on_r12.rst`) and is not in the
 chain.
 
 Known weaknesses of the bench are listed with the mutant survivors they leave. Inverting bit 1 of a link's committed

@@ -162,8 +162,10 @@ views:         $(VIEWS)
 # times too.
 ROUTE_LIBS := $(foreach macro,$(MACROS),$(BUILD)/lib/$(macro)_typical.lib)
 
-$(eval $(call stamp,global_route,$(BUILD)/9_cts.odb flow/global_route.tcl flow/global_route_shift.tcl flow/global_route_hold.tcl \
-    flow/route_layers.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
+$(eval $(call stamp,global_route_timing,$(BUILD)/9_cts.odb flow/global_route.tcl flow/route_layers.tcl flow/route_repair.tcl \
+    $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
+$(eval $(call stamp,global_route,$(BUILD)/10_1_timing.odb flow/global_route_antennas.tcl flow/global_route_shift.tcl \
+    flow/global_route_hold.tcl flow/route_layers.tcl flow/route_repair.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
 $(eval $(call stamp,route,$(BUILD)/10_global_route.odb flow/route.tcl flow/route_antennas.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,eco,$(BUILD)/10_route.odb flow/extract.tcl flow/eco.tcl flow/route_layers.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
 $(eval $(call stamp,final,$(BUILD)/10_route.odb flow/finish.tcl $(LIBRARY) $(SDC)))
@@ -175,8 +177,13 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,view_$(corner),$(BUILD)/6_f
     $(filter %_$(corner).spef,$(FINAL)) $(filter %_$(corner).lib,$(MACRO_LIBS) $(ROUTE_LIBS)) \
     $(BUILD)/$(DESIGN)_func.sdc flow/views.tcl $(LIBRARY))))
 
-$(BUILD)/10_global_route.odb: $(BUILD)/stamps/global_route
+# Global route with electrical and setup repair, then antenna diodes and the
+# two hold repairs, each in a session of its own on the saved routes.
+$(BUILD)/10_1_timing.odb: $(BUILD)/stamps/global_route_timing
 	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(BUILD)/10_global_route.odb: $(BUILD)/stamps/global_route
+	$(call run,global_route_antennas,$(OPENROAD) flow/global_route_antennas.tcl)
 	$(call run,global_route_shift,$(OPENROAD) flow/global_route_shift.tcl)
 	$(call run,global_route_hold,$(OPENROAD) flow/global_route_hold.tcl)
 

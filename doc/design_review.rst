@@ -203,3 +203,20 @@ top-level testbench, unless a script or report is named.
 Static IR drop was not judged, because the plan gave no feed points. The Block Specification, section 12.6, now
 states that the rails are fed at points on the met5 straps that are handed to the top-level owner, with coordinates
 taken from the first routed layout.
+
+3 Known Weaknesses of the Bench
+===============================
+
+The bench's known weaknesses are listed here with the mutant survivors they leave. Inverting bit 1 of a link's
+committed count leaves the stall unchanged, because the stall compares the count with 16 and reads only bits 5 and
+4. A link region's idle hold without a reset differs only between the assertion of the core reset and the next core
+edge, while the flops behind that gate are held in reset. A bank stage that repeats its request while an access is
+pending rewrites or rereads the same word, inside the gate's four-cycle close, so neither the records nor the gate
+enable change. Without its FIFO term, the FLUSH idle count runs on only in the cycle between the empty flag falling
+and the pop, which lies within the one-cycle spread of the pointer synchronizer. The Gray-step check on the link
+FIFO's write pointer acts only under metastability, which RTL simulation does not model, so the directed run
+``tests/run_bench.sh gray_step`` forces the synchronized pointer of link 2 two, three, five and sixteen steps ahead
+and one step back and fails if the read side takes any of them. It forces signals inside the block, so it is not
+part of the default bench or of sign-off. Every run also reports a same-cycle read and write of member word 0 and
+walk entry 0 at 910 ns, before the tables are loaded, because the resets start low without a falling edge and the
+port registers behind closed gates are not cleared in simulation.

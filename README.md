@@ -52,19 +52,8 @@ clk_core now meets its insertion, skew and region targets (run r17), and clk_col
 0.115 ns after three attempts. No run with the new trunk has reached the detailed route yet. Run r22 (`3f9446a`) saved the first global route database with it: setup -0.513 ns, TNS -11.6 ns and hold -0.023 ns at ss_100C_1v60 on global route parasitics, after runs r18, r20 and r21 stopped in the same stage (`runs/r18_global_route_stop.rst`, `runs/r22_global_route_stage.rst`). Its antenna repair still leaves the session without global routes, and the full route that follows ends with overflow. The global route stage takes about 98 minutes, mostly in single-threaded repair and antenna rounds, so a whole `make signoff` does not yet fit in three hours. The scripted ECO stage refuses its rounds on r12's route (`runs/r16_eco_on_r12.rst`) and is not in the
 chain.
 
-Known weaknesses of the bench are listed with the mutant survivors they leave. Inverting bit 1 of a link's committed
-count leaves the stall unchanged, because the stall compares the count with 16 and reads only bits 5 and 4. A link
-region's idle hold without a reset differs only between the assertion of the core reset and the next core edge,
-while the flops behind that gate are held in reset. A bank stage that repeats its request while an access is pending
-rewrites or rereads the same word, inside the gate's four-cycle close, so neither the records nor the gate enable
-change. Without its FIFO term, the FLUSH idle count runs on only in the cycle between the empty flag falling and the
-pop, which lies within the one-cycle spread of the pointer synchronizer. The Gray-step check on the link FIFO's
-write pointer acts only under metastability, which RTL simulation does not model, so the directed run
-`tests/run_bench.sh gray_step` forces the synchronized pointer of link 2 two, three, five and sixteen steps ahead and
-one step back and fails if the read side takes any of them. It forces signals inside the block, so it is not part of
-the default bench or of sign-off. Every run also reports a same-cycle read and write of member word 0 and walk entry
-0 at 910 ns, before the tables are loaded, because the resets start low without a falling edge and the port
-registers behind closed gates are not cleared in simulation.
+Known weaknesses of the bench, with the mutant survivors they leave, are listed in the Boerne-HPU Design Review,
+section 3 (`doc/design_review.rst`).
 
 ## Tools
 

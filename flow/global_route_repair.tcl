@@ -34,6 +34,21 @@ repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_antennas.rpt
+
+# The full route undoes part of the setup repair that the first session made
+# on the old routes: on run r23 it left setup at -3.711 ns at ss_100C_1v60,
+# on a net of the engine's entry time that the route took round the engine
+# (0.925 pF into an o21ai_0), with eleven more endpoints to -0.725 ns. Setup
+# is repaired once more on the new routes.
+estimate_parasitics -global_routing
+set setup_before [worst_slack -max]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_repair.rpt
+estimate_parasitics -global_routing
+puts [format "global route: setup wns %.3f ns after the full route, %.3f ns after its repair" \
+    $setup_before [worst_slack -max]]
 set antennas_after [check_antennas -report_file $build/reports/10_antennas_after.rpt]
 puts "antennas: $antennas_after nets on the new routes"
 check_placement -verbose

@@ -1,0 +1,71 @@
+======================================================
+Run r23: Global Route in Sessions, Antenna Repair Kept
+======================================================
+
+Run r23 rebuilt the block from the committed files on a new build folder, with ``make route`` and then ``make
+signoff``. The build up to the clock tree stage matched run r22 figure for figure (setup -4.226 ns, TNS -465.4 ns
+at ss_100C_1v60 before repair on the first global routes). The global route stage was split into sessions so that
+a change to its antenna repair restarts from the repaired block, not from the clock tree:
+
+==============================  ===============================================================  ==========
+Session (``flow/``)             Work                                                             Time
+==============================  ===============================================================  ==========
+``global_route.tcl``            global route, electrical and setup repair, saves                 3,937 s
+                                ``10_1_timing.odb``
+``global_route_antennas.tcl``   diodes on the global routes, saves ``10_2_antennas.odb``         101 s
+``global_route_repair.tcl``     full route again, electrical and setup repair, placement check   892 s
+``global_route_shift.tcl``      shift-mode hold repair                                           87 s
+``global_route_hold.tcl``       functional hold repair                                           88 s
+==============================  ===============================================================  ==========
+
+Antenna repair on the global routes
+-----------------------------------
+
+Four attempts ran on the same ``10_1_timing.odb``; the first three stopped the session.
+
+======  ==========================================================  ==================================================
+Try     Repair                                                      Result
+======  ==========================================================  ==================================================
+1       trunk nets kept ``dont_touch``                              stopped at once on a trunk net (ODB-0373): repair
+                                                                    does not pass over ``dont_touch`` nets
+2       ``dont_touch`` and non-default rules lifted, jumpers        946 jumpers on 825 nets, 0 nets left; electrical
+        allowed, ``-allow_congestion``                              repair then refused to start (EST-0104,
+                                                                    inconsistent parasitics state)
+3       as 2, diodes only                                           9,762 diodes in five rounds (8,561, 1,020, 134,
+                                                                    26, 21); the estimate found 1,000 or more pins
+                                                                    without a route (EST-0026), and electrical repair
+                                                                    and then a full route both refused to start
+                                                                    (EST-0104)
+4       as 3 without ``-allow_congestion``, block saved; a fresh    9,762 diodes; the full route, electrical and setup
+        session routes it in full before any estimate               repair ran; 591 antenna nets on the new routes
+======  ==========================================================  ==================================================
+
+The repair's own rerouting loses routes in this version of the tool, and an estimate on the routes it leaves
+poisons the session, so the full route runs in a session of its own (``flow/global_route_repair.tcl``). Its routes
+end with a little overflow (GRT-0115), as did the routes after the first electrical repair.
+
+Setup on the new routes
+-----------------------
+
+=======================================================  ==============================================
+Figure, ss_100C_1v60, func, global route parasitics       r23
+=======================================================  ==============================================
+after the first session's setup repair                   -1.702 ns, TNS -13.5 ns
+after the full route and electrical repair               -3.711 ns, TNS -7.8 ns (36 endpoints)
+after setup repair on the new routes                     -0.318 ns at the repair's own count; -2.124 ns,
+                                                         TNS -2.580 ns, 5 endpoints after its incremental
+                                                         route
+hold after the two hold sessions (func / shift)          +0.100 ns / +0.099 ns
+slew and capacitance after the stage                     2 slew misses (5.57 ns and 3.46 ns against 1.5 ns)
+                                                         on the two worst endpoints' nets; 1 capacitance
+                                                         miss on a member store read data pin
+=======================================================  ==============================================
+
+The worst endpoints are single nets that global routing takes far round the engine. After the full route,
+``u_engine.entry_time_high[12]`` missed by 3.711 ns behind a buffer driving 0.925 pF to an o21ai_0 about 440 um away;
+after setup repair had buffered it, the incremental route detoured another net, so that ``engine_hit[31]`` missed by
+2.124 ns behind a buffer driving 0.824 pF to a nor4_2. A count of route guide length against each net's half-perimeter
+on the saved database found 513 of 68,311 signal nets whose guides run more than three times the half-perimeter plus
+300 um; the longest, net21353, has 6,725 um of guides over a half-perimeter of 438 um. Guides are counted on each
+layer, so the count overstates each route, but not the ratio's order. The cause to take up next is the routing demand
+round the engine and the merger, where the detours start.

@@ -166,7 +166,8 @@ top-level testbench, unless a script or report is named.
      - high
      - First stage at the pin, one driver for each direction at a branch point, and the region mean set from the
        first trial at the clock tree stage (section 9.3).
-     - the clock report at the clock tree stage (run r13); on the final database once a routed run has the new trunk
+     - the clock report at the clock tree stage (run r13), and on run r23's final database, where clk_core
+       insertion reads 3.629 ns against 3.5 ns (open) and clk_col 2.711 ns against 3.0 ns
    * - CR-2
      - Sinks in opposite halves share about 0.4 ns of clock path, so the 5% derates give 0.25 ns of skew between
        identical regions, and a region with one more level below its gate reached 0.65 ns, 0.75 ns with unequal
@@ -186,7 +187,8 @@ top-level testbench, unless a script or report is named.
        shared only the pin driver and the first stage, with 0.16 ns more derate pessimism.
      - medium
      - A third first-level branch of equal stages to taps inside the engine (section 9.3).
-     - setup on the merger-to-engine paths in the sign-off run of the first routed run with the new trunk
+     - setup on the merger-to-engine paths in run r23's sign-off run, the first routed run with the new trunk:
+       setup met at every corner, worst +0.219 ns
    * - CR-5
      - With a write at t = 0 the read side's empty flag falls after its two-stage synchronizer, and the gate opened
        2.05 to 3.05 core cycles after the write.

@@ -8,8 +8,9 @@ meet its lower edge at the record port and the AHB-Lite port. Signals are routed
 The supplies are offered on met4, and the block's met5 carries only the power straps that continue the chip's
 straps across it.
 
-The block is not signed off. Every measured figure in these notes is marked with the run that produced it, which is
-run r12 throughout. Its final database passes DRC and LVS and leaves the misses of section 10 open. The function
+The block is not signed off. Every measured figure in these notes is marked with the run that produced it. Run
+r23 is the first routed run with the equal-path trunk of section 3.1, and section 10 lists its misses; the other
+figures are still run r12's, whose trunks were repeater chains, until the release run replaces them. The function
 behind the ports is given in the Boerne-HPU Block Specification, and the ports and registers in the Boerne-HPU
 Interface Specification.
 
@@ -92,8 +93,9 @@ clk_col   upper edge  40 MHz      20 MHz  equal-path inverter trunk of four stag
 clk_ahb   lower edge  50 MHz      20 MHz  local tree beside the AHB-Lite pins, not gated.
 ========  ==========  ==========  ======  ================================================================
 
-No routed database has these trunks yet. The figures of sections 3.2 onwards are run r12's, whose trunks were
-repeater chains along the bands with a planned region mean of 2.8 ns.
+Run r23 is the first routed database with these trunks; its clock figures are in section 10. The figures of
+sections 3.2 onwards are still run r12's, whose trunks were repeater chains along the bands with a planned region
+mean of 2.8 ns.
 
 3.2 Measured Latency
 --------------------
@@ -335,30 +337,25 @@ and its SRAM derates name the macros by cell alone. The total wire capacitance o
 10 Open Misses
 ==============
 
-The block misses the targets below on the final database of run r12. Each stands in the sign-off configuration's
-pending list with its cause.
+The block misses the targets below on the final database of run r23 (commit ``de566dc``), with the equal-path
+trunk. Each stands in the sign-off configuration's pending list with its cause.
 
 ==========================================  =====================  ==============================================
-Target                                      Specification          Run r12
+Target                                      Specification          Run r23
 ==========================================  =====================  ==============================================
-clk_core insertion, every gate open         3.5 ns                 5.001 ns
-clk_core skew, every gate open              0.7 ns                 1.704 ns
-clk_core, one region open alone             3.5 ns, 0.7 ns         4.623 to 5.001 ns, skew 1.041 to 1.418 ns
-Region mean clk_core latency                2.8 ns, within 0.25    3.601 to 4.358 ns
-                                            ns
-clk_col insertion and skew                  3.0 ns, 0.6 ns         4.370 ns, 2.152 ns
-Setup, func, ss_100C_1v60                   0 ns                   -0.256 ns on 10 of 34,300 endpoints, TNS
-                                                                   -1.011 ns, merger buffer heads to the
-                                                                   engine's hit register
-Capacitance                                 27.56 fF at the SRAM   73.65 and 57.76 fF on ``dout1[3]`` and
-                                            read data pins         ``dout1[2]`` of bank 5, every corner and mode
-Antenna                                     ratio limits           34 nets over, worst side-area ratio 3,973
-                                                                   against 400 on met3
-Clock slew at tt_025C_1v80                  150 ps                 203.9 ps, 368 of 16,825 register clock pins
-Port register skew, func, clk_core          0.5 ns                 0.722 ns, 1 of 80 port registers
-Port register skew, shift, clk_col          1.5 ns                 1.627 ns, 22 of 535 port registers
+clk_core insertion, every gate open         3.5 ns                 3.629 ns
+clk_core skew, every gate open              0.7 ns                 1.314 ns
+clk_core, one region open alone             3.5 ns, 0.7 ns         3.613 to 3.629 ns, skew 1.116 to 1.299 ns
+Region mean clk_core latency                3.20 ns, within 0.25   2.596 to 3.216 ns; 8 of 12 regions below the
+                                            ns                     band
+Slew                                        1.5 ns                 3.962 ns at ``_67889_/B1``, a net that global
+                                                                   routing took round the engine
+Antenna                                     ratio limits           1 net over, side-area ratio 486.54 against
+                                                                   400 on met1
+Clock slew at tt_025C_1v80                  150 ps                 153.4 ps, 20 of 16,841 register clock pins
 ==========================================  =====================  ==============================================
 
-Hold, removal and output hold are met at every corner in both modes (worst +0.016 ns, r12), and there is no slew
-miss. The clk_core latency reaches the chip through the port budgets of section 4, which count from its mean
-arrival. The antenna nets lie inside the block, so a chip-level antenna check on the GDS reports them too.
+Setup, hold, removal and output hold are met at every corner in both modes (worst setup +0.219 ns, r23), clk_col
+meets its insertion and skew targets (2.711 ns, 0.546 ns), port register skew is met in both modes, and there is no
+capacitance miss. The clk_core latency reaches the chip through the port budgets of section 4, which count from its
+mean arrival. The antenna net lies inside the block, so a chip-level antenna check on the GDS reports it too.

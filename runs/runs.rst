@@ -57,6 +57,10 @@ r21    0e04f4e   global route, stopped  none       none        -0.017 / -0.005  
 r22    3f9446a   global route stage     -0.513     -11.6       -0.023 / -0.004      left      none   not read
                  saved; stopped in the
                  hold session
+r23    de566dc   final database and     +0.219     0.0         met (every corner)   left      0      52%
+                 GDS, global route in
+                 sessions, whole
+                 sign-off run
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -109,3 +113,10 @@ those at the start of setup repair on the global routes, and their hold those be
 
 Run r22 saved the first global route database with the equal-path trunk (``runs/r22_global_route_stage.rst``). Its
 figures are the stage's own after all its repairs, on global route parasitics.
+
+Run r23 rebuilt the block from the committed files at commit ``de566dc`` and ran ``make route`` and ``make signoff``
+(``runs/r23_global_route_sessions.rst``). Its slack figures are sign-off's on the final database (hold is met at
+ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80 in both modes); its overflow column is the global route sessions'
+(a little overflow left, GRT-0115), its DRC column is sign-off's ``routing`` check, and its utilization is the global
+route stage's.
+

@@ -8,14 +8,14 @@ macros, clocked at 75 MHz on a regionally gated clock trunk, with an AHB-Lite po
 counters. The datasheets are in `doc/`: the specification, the interface, the integration notes for the top-level
 owner and the review table.
 
-![Routed block, run r12: met1 green, met2 orange, met3 light blue, met4 dark blue](runs/r12_routed.png)
+![Routed block, run r23: met1 green, met2 orange, met3 light blue, met4 dark blue](runs/r23_routed.png)
 
 ## Targets and results
 
 The table below holds the specification's targets against the latest measured results, with the run and commit
-behind each figure. Run r12 is the last run taken to a final database and a whole sign-off run (RTL `4c1b33b`, flow
-`b9879c1`, rebuilt from `76363ef`). Run r17 is the equal-path clock trunk at the clock tree stage after its repair,
-on placement parasitics before routing. Runs are recorded in `runs/`, and every miss stands in `signoff/pending`.
+behind each figure. Run r23 (commit `de566dc`, rebuilt from the committed files) is the latest run taken to a final
+database and a whole sign-off run; rows that name r12 or earlier were not measured again on it. Runs are recorded
+in `runs/`, and every miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -25,32 +25,35 @@ on placement parasitics before routing. Runs are recorded in `runs/`, and every 
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | sign-off `coverage`, `cd466f4` |
 | Starting utilization | 46% | 46.01% | r12, `scripts/utilization.tcl` |
 | Die area | 7,405,000 um2 at most | 7,404,560 um2 (6,607.44 x 1,120.64 um), frozen in the floorplan | r12; fixed from `275df71` |
-| clk_core insertion, skew, every gate open | 3.5 ns, 0.7 ns | 3.461 ns, 0.682 ns at the clock tree stage after its repair, not yet on a routed database (r12 final database, old trunk: 5.001 ns, 1.704 ns) | r17, `18190d8` |
-| clk_core, one region open alone | 3.5 ns, 0.7 ns | met for every region at the clock tree stage | r17, `18190d8` |
-| Region mean clk_core latency | trunk plan (3.20 ns) within 0.25 ns | 3.12 to 3.26 ns at the clock tree stage | r17, `18190d8` |
-| clk_col insertion, skew | 3.0 ns, 0.6 ns | 3.115 ns, 0.554 ns at the clock tree stage: insertion missed after three attempts (r12: 4.370 ns, 2.152 ns) | r17, `18190d8` |
-| Clock slew at tt_025C_1v80, port skew | 150 ps; sign-off's port skew | 368 clock pins over, worst 203.9 ps; port skew missed by one clk_core register in func and on clk_col in shift | r12 final database |
-| Setup, ss_100C_1v60, func | 0 ns | -0.256 ns, 10 endpoints, TNS -1.011 ns | r12 final database |
-| Hold and removal, both modes | 0 ns | met at every corner, worst +0.016 ns | r12 final database |
-| Slew and capacitance | Liberty's and the constraints' limits | 2 capacitance misses on bank 5 read data pins (73.65 fF against 27.56 fF) | r12 final database |
-| Routing, DRC, LVS | clean | no overflow, no routing marker, no DRC marker, LVS passes | r12 final database and GDS |
-| Antenna | no net over its ratio | 34 nets after one antenna round | r12 final database |
+| clk_core insertion, skew, every gate open | 3.5 ns, 0.7 ns | 3.629 ns, 1.314 ns: missed (the clock tree stage read 3.461 ns, 0.682 ns on placement parasitics, r17) | r23, `de566dc` final database |
+| clk_core, one region open alone | 3.5 ns, 0.7 ns | 3.613 to 3.629 ns, 1.116 to 1.299 ns: missed | r23, `de566dc` final database |
+| Region mean clk_core latency | trunk plan (3.20 ns) within 0.25 ns | 2.596 to 3.216 ns: 4 of 12 regions within the band, 8 below it | r23, `de566dc` final database |
+| clk_col insertion, skew | 3.0 ns, 0.6 ns | 2.711 ns, 0.546 ns | r23, `de566dc` final database |
+| Clock slew at tt_025C_1v80, port skew | 150 ps; sign-off's port skew | 20 of 16,841 clock pins over, worst 153.4 ps; port skew met in both modes | r23, `de566dc`, sign-off `clocks` |
+| Setup, every corner, both modes | 0 ns | met; worst +0.219 ns at ss_100C_1v60 in func | r23, `de566dc`, sign-off `slack` |
+| Hold and removal, both modes | 0 ns | met at every corner | r23, `de566dc`, sign-off `slack` |
+| Slew and capacitance | Liberty's and the constraints' limits | 1 slew miss, _67889_/B1 at 3.962 ns against 1.5 ns (a detoured net); no capacitance miss | r23, `de566dc`, sign-off `electrical` |
+| Routing, DRC, LVS | clean | no routing marker, no DRC marker, LVS passes | r23, `de566dc`, sign-off `routing`, `drc`, `lvs` |
+| Antenna | no net over its ratio | 1 net (net16173, ratio 486.54 against 400 on met1) after three antenna rounds | r23, `de566dc`, sign-off `antenna` |
 | Idle standard-cell power | 15% of full load or less | 13.46% (8.03 mW against 59.62 mW) | r12, `scripts/idle_power.sh` |
 | Gate wake-up | within two core cycles of the FIFO going non-empty | 3.93 to 4.01 core cycles from the write into an empty FIFO: missed (r12, woken from the empty flag); at most 1.15 cycles with the capture valid wake of `430ff3e` on a clock tree database, enable slack +4.54 ns or more | r12 final database; `430ff3e`; `scripts/wake_up.sh` |
 | Scan shift through every chain | every chain shifts its pattern | 8 of 8 chains, 500 bits each | r12 final netlist, `scripts/scan_shift.py` |
 | Control outputs after reset, four-state | none unknown | none unknown for 400 core cycles | `76363ef`, `scripts/reset_x.sh` |
-| Static IR drop | 3% per rail or less | 1.17% on VPWR, 1.18% on VGND at 82.0 mW | r12 final database, sign-off `ir` |
+| Static IR drop | 3% per rail or less | 1.24% on VPWR, 1.25% on VGND | r23, `de566dc`, sign-off `ir` |
 
 ## Status
 
-The block is not signed off. Run r12's whole sign-off run ended `SIGNOFF OPEN`, with `antenna`, `slack`, `clocks`
-and `electrical` open. Since then the flow has the equal-path clock trunk of the specification's section 9.3, a
-placement density of 0.45, buffers at every SRAM output before placement, antenna rounds repeated on the detailed
-route, signal wires held to 600 um, link regions woken from the capture register's valid, clock nets on met3 and
-met4, and global route shares that move a quarter of met1's demand to met3 and met4. At the clock tree stage
-clk_core now meets its insertion, skew and region targets (run r17), and clk_col misses its insertion limit by
-0.115 ns after three attempts. No run with the new trunk has reached the detailed route yet. Run r22 (`3f9446a`) saved the first global route database with it: setup -0.513 ns, TNS -11.6 ns and hold -0.023 ns at ss_100C_1v60 on global route parasitics, after runs r18, r20 and r21 stopped in the same stage (`runs/r18_global_route_stop.rst`, `runs/r22_global_route_stage.rst`). Its antenna repair still leaves the session without global routes, and the full route that follows ends with overflow. The global route stage takes about 98 minutes, mostly in single-threaded repair and antenna rounds, so a whole `make signoff` does not yet fit in three hours. The scripted ECO stage refuses its rounds on r12's route (`runs/r16_eco_on_r12.rst`) and is not in the
-chain.
+The block is not signed off. Run r23's whole sign-off run on its final database (commit `de566dc`) passed setup
+and hold at every corner in both modes, routing, DRC, LVS, IR drop, power, the bench, coverage and mutants, and left
+three checks open: `antenna` (1 net), `electrical` (1 slew pin on a net that global routing took round the engine)
+and `clocks` (clock slew at tt_025C_1v80 up to 153.4 ps against 150 ps on 20 pins). On the same database clk_col
+meets its insertion and skew targets, and clk_core misses insertion (3.629 ns), skew (1.314 ns) and eight of its
+twelve region means, which met at the clock tree stage on placement parasitics. The route stage took 56 minutes
+(r12: 2 h 48 min) and the global route sessions 85 minutes, so a whole `make signoff` takes about four hours. The
+scripted ECO stage is not in the chain: on r23's route it found no cell to change for the slew miss. The run is
+recorded in `runs/r23_global_route_sessions.rst`. The run's verdict was `SIGNOFF FAIL`, because `slack` failed on a
+pending row that the run had passed and `record` on main figures that had moved since r12; the row is gone and the
+record is renewed.
 
 Known weaknesses of the bench, with the mutant survivors they leave, are listed in the Boerne-HPU Design Review,
 section 3 (`doc/design_review.rst`).

@@ -276,9 +276,9 @@ FINAL_DB ?= $(BUILD)/6_final.odb
 
 .PHONY: measure utilization clock-report idle-power wake-up
 
+# Each measurement runs even when an earlier one reports a miss.
 measure: utilization
-	$(MAKE) clock-report CLOCK_DB=$(FINAL_DB)
-	$(MAKE) idle-power wake-up
+	$(MAKE) -k clock-report idle-power wake-up CLOCK_DB=$(FINAL_DB)
 
 utilization: $(BUILD)/2_floorplan.odb
 	@mkdir -p $(MEASURE)

@@ -110,3 +110,15 @@ eco``) ran on r23's route outside the chain. Its first run stopped at its closin
 beside which the route stage's antenna rounds had placed diodes without the tie cells' padding (DPL-0011); the check
 now leaves that padding out. Its second run found nothing to change for the slew miss: electrical repair on the
 extracted parasitics reported the net and changed no cell.
+
+The whole sign-off run's verdict was ``SIGNOFF FAIL``: besides the three open checks, ``slack`` failed on the stale
+pending row and ``record`` on main figures that had moved since r12 (setup slack -0.256 to +0.219 ns, cell area
+1.008 to 1.051 mm2, wire length 7.27 to 7.66 m, power 81.95 to 87.65 mW, 2,508 excepted endpoints against 2,476).
+``signoff run --only slack,power,routing,placement,design,exceptions,constrained --record`` on the same database
+passed those seven checks, ``slack`` with 48 of 48 items, and renewed ``runs/signoff.csv``.
+
+After sign-off, ``make signoff`` ran the project's scripts: ``scripts/scan_shift.py`` passed on the final netlist (8
+chains of 500 bits) and ``scripts/reset_x.sh`` passed. The clock report reported its misses above, and the
+measurement target stopped there, so idle power and wake-up were not measured on this database; the target now
+runs each measurement whatever the one before it reports.
+

@@ -37,8 +37,8 @@ in `runs/`, and every miss stands in `signoff/pending`.
 | Antenna | no net over its ratio | 1 net (net16173, ratio 486.54 against 400 on met1) after three antenna rounds | r23, `de566dc`, sign-off `antenna` |
 | Idle standard-cell power | 15% of full load or less | 13.46% (8.03 mW against 59.62 mW) | r12, `scripts/idle_power.sh` |
 | Gate wake-up | within two core cycles of the FIFO going non-empty | 3.93 to 4.01 core cycles from the write into an empty FIFO: missed (r12, woken from the empty flag); at most 1.15 cycles with the capture valid wake of `430ff3e` on a clock tree database, enable slack +4.54 ns or more | r12 final database; `430ff3e`; `scripts/wake_up.sh` |
-| Scan shift through every chain | every chain shifts its pattern | 8 of 8 chains, 500 bits each | r12 final netlist, `scripts/scan_shift.py` |
-| Control outputs after reset, four-state | none unknown | none unknown for 400 core cycles | `76363ef`, `scripts/reset_x.sh` |
+| Scan shift through every chain | every chain shifts its pattern | 8 of 8 chains, 500 bits each | r23 final netlist, `scripts/scan_shift.py` |
+| Control outputs after reset, four-state | none unknown | none unknown for 400 core cycles | `de566dc` (r23), `scripts/reset_x.sh` |
 | Static IR drop | 3% per rail or less | 1.24% on VPWR, 1.25% on VGND | r23, `de566dc`, sign-off `ir` |
 
 ## Status
@@ -49,7 +49,8 @@ three checks open: `antenna` (1 net), `electrical` (1 slew pin on a net that glo
 and `clocks` (clock slew at tt_025C_1v80 up to 153.4 ps against 150 ps on 20 pins). On the same database clk_col
 meets its insertion and skew targets, and clk_core misses insertion (3.629 ns), skew (1.314 ns) and eight of its
 twelve region means, which met at the clock tree stage on placement parasitics. The route stage took 56 minutes
-(r12: 2 h 48 min) and the global route sessions 85 minutes, so a whole `make signoff` takes about four hours. The
+(r12: 2 h 48 min) and the global route sessions 85 minutes; with the sign-off command's DRC (63 minutes) a whole
+`make signoff` takes about four and a half hours, against the three that the closure work aims at. The
 scripted ECO stage is not in the chain: on r23's route it found no cell to change for the slew miss. The run is
 recorded in `runs/r23_global_route_sessions.rst`. The run's verdict was `SIGNOFF FAIL`, because `slack` failed on a
 pending row that the run had passed and `record` on main figures that had moved since r12; the row is gone and the

@@ -301,9 +301,16 @@ wake-up: $(FINAL_DB)
 # ----------------------------------------------------------------------------
 # The whole level from a clean checkout to GDS and views, the sign-off
 # command and the project's own scripts. Every part runs even when an
-# earlier one fails, and the target fails if any of them does.
+# earlier one fails, and the target fails if any of them does. The scripts
+# read only the final database and netlist, so they run beside the sign-off
+# command, three at a time, with their output in build/measure.log: one
+# after the other, after sign-off, they added about an hour to run r23's
+# four and a half.
 .PHONY: signoff
 signoff: $(VIEWS)
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN); status=$$?; \
-	 $(MAKE) -k measure scan-shift reset-x || status=1; \
+	@mkdir -p build
+	$(MAKE) -k -j3 measure scan-shift reset-x > build/measure.log 2>&1 & scripts=$$!; \
+	 $(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN); status=$$?; \
+	 wait $$scripts || status=1; \
+	 echo "==== project scripts (build/measure.log)"; cat build/measure.log; \
 	 exit $$status

@@ -657,10 +657,15 @@ set column_net [[$block findBTerm clk_col] getNet]
 # clk_ahb
 # ----------------------------------------------------------------------------
 # The AHB slave's 110 registers sit beside their pins, so their clock gets
-# a small tree of leaves under one branch level.
+# a small tree of leaves under one branch level. Its leaves are clkbuf_16:
+# with clkbuf_8 leaves, run r23's final database had 20 register clock pins
+# at up to 153.4 ps at tt_025C_1v80 against 150 ps, the worst of them on a
+# clk_ahb leaf of 20 sinks (request_wdata[20]). The stronger leaf keeps the
+# single branch level, and with it the latency that the AHB port budgets
+# were closed with.
 set ahb_net [[$block findBTerm clk_ahb] getNet]
 $ahb_net setSigType CLOCK
-puts "clk_ahb: [build_fanout_tree $ahb_net 20 $leaf_master 6 ${cell_prefix}__clkbuf_16] buffers"
+puts "clk_ahb: [build_fanout_tree $ahb_net 20 ${cell_prefix}__clkbuf_16 6 ${cell_prefix}__clkbuf_16] buffers"
 
 # ----------------------------------------------------------------------------
 # Trunk wires

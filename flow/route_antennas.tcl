@@ -3,14 +3,16 @@
 # Antenna rounds on the detailed route
 # ============================================================================
 
-# Three rounds at most, since each costs a detailed route. The first takes
+# Five rounds at most, since each costs a detailed route. The first takes
 # the bulk and the second the few nets still over after the first one's
-# route. A net still over its ratio after that wants a shorter wire rather
-# than more diodes, and repair warns (GRT-0243) where even ten diodes per
-# gate would fall short. A round whose route ends with markers also ends the
-# loop. The block is saved after each round, so a round that stops on an
-# error leaves the one before.
-proc repair_routed_antennas {fillers route_options {round_limit 3}} {
+# route. From the third round on, each round asks for a margin 10% wider
+# than the one before (10%, 10%, 20%, 30%, 40%), so that a net still over
+# its ratio gets more diodes: run r23's third round, at 10%, put 5 diodes on
+# two nets and left one of them at 486.54 against 400 on met1. A net that
+# diodes cannot repair draws a warning (GRT-0243). A round whose route ends
+# with markers also ends the loop. The block is saved after each round, so a
+# round that stops on an error leaves the one before.
+proc repair_routed_antennas {fillers route_options {round_limit 5}} {
     set report     $::build/reports/10_antennas_route.rpt
     set drc_report [dict get $route_options -output_drc]
 
@@ -56,7 +58,8 @@ proc repair_routed_antennas {fillers route_options {round_limit 3}} {
             }
 
             # repair_antennas returns the diodes of the whole session.
-            set total    [repair_antennas ${::cell_prefix}__diode_2 -diode_only -iterations 1 -ratio_margin 10]
+            set margin   [expr {10 * max(1, $round - 1)}]
+            set total    [repair_antennas ${::cell_prefix}__diode_2 -diode_only -iterations 1 -ratio_margin $margin]
             set inserted [expr {$total - $diodes}]
             set diodes   $total
 
@@ -89,8 +92,8 @@ proc repair_routed_antennas {fillers route_options {round_limit 3}} {
         set handle [open $drc_report]
         set violations [regexp -all -line {^\s*violation type:} [read $handle]]
         close $handle
-        puts [format "antennas: round %d, %d nets before, %d diodes, %d violations, %d nets after, %.1f min" \
-            $round $before $inserted $violations $antennas [expr {([clock seconds] - $start) / 60.0}]]
+        puts [format "antennas: round %d at a %d%% margin, %d nets before, %d diodes, %d violations, %d nets after, %.1f min" \
+            $round $margin $before $inserted $violations $antennas [expr {([clock seconds] - $start) / 60.0}]]
     }
 
     if {$antennas} {

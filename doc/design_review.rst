@@ -166,8 +166,8 @@ top-level testbench, unless a script or report is named.
      - high
      - First stage at the pin, one driver for each direction at a branch point, and the region mean set from the
        first trial at the clock tree stage (section 9.3).
-     - the clock report at the clock tree stage (run r13), and on run r23's final database, where clk_core
-       insertion reads 3.629 ns against 3.5 ns (open) and clk_col 2.711 ns against 3.0 ns
+     - the clock report at the clock tree stage (run r13), and on run r24's final database, where clk_core
+       insertion reads 3.385 ns against 3.5 ns and clk_col 2.736 ns against 3.0 ns
    * - CR-2
      - Sinks in opposite halves share about 0.4 ns of clock path, so the 5% derates give 0.25 ns of skew between
        identical regions, and a region with one more level below its gate reached 0.65 ns, 0.75 ns with unequal
@@ -175,7 +175,9 @@ top-level testbench, unless a script or report is named.
      - high
      - Every sink one leaf below one gate, clones loaded alike and balanced by sizing, ungated sinks behind gates
        with the enable tied high (section 9.3).
-     - the clock report's skew with every gate open and each region alone (run r13), and hold at ff in sign-off
+     - the clock report's skew with every gate open and each region alone (run r13: met on placement
+       parasitics; run r24's final database: 1.066 ns and 0.841 to 1.012 ns, open), and hold at ff in sign-off
+       (met in run r24)
    * - CR-3
      - Each bank's ``clk0`` lay about 0.8 mm from its region's gate in the upper band, so those sinks came 0.42 ns
        after their own pipe flops.
@@ -187,8 +189,8 @@ top-level testbench, unless a script or report is named.
        shared only the pin driver and the first stage, with 0.16 ns more derate pessimism.
      - medium
      - A third first-level branch of equal stages to taps inside the engine (section 9.3).
-     - setup on the merger-to-engine paths in run r23's sign-off run, the first routed run with the new trunk:
-       setup met at every corner, worst +0.219 ns
+     - setup on the merger-to-engine paths in the sign-off runs of run r23, the first routed run with the new
+       trunk, and of run r24: setup met at every corner, worst +0.219 ns and +0.218 ns
    * - CR-5
      - With a write at t = 0 the read side's empty flag falls after its two-stage synchronizer, and the gate opened
        2.05 to 3.05 core cycles after the write.
@@ -197,7 +199,7 @@ top-level testbench, unless a script or report is named.
        the capture register's valid synchronized into clk_core (section 9.2).
      - ``scripts/wake_up.sh`` counting from the write edge: 3.93 to 4.01 core cycles to the first gated edge on
        run r12's final database (fails), at most 1.15 cycles with the capture valid wake on a clock tree database of
-       commit ``430ff3e`` (passes)
+       commit ``430ff3e`` (passes), and 0.94 to 1.15 cycles on run r24's final database (passes)
 
 2 Not Judged
 ============

@@ -8,9 +8,9 @@ meet its lower edge at the record port and the AHB-Lite port. Signals are routed
 The supplies are offered on met4, and the block's met5 carries only the power straps that continue the chip's
 straps across it.
 
-The block is not signed off. Every measured figure in these notes is marked with the run that produced it. Run
-r23 is the first routed run with the equal-path trunk of section 3.1, and section 10 lists its misses; the other
-figures are still run r12's, whose trunks were repeater chains, until the release run replaces them. The function
+The block is not signed off. Every measured figure in these notes is marked with the run that produced it: run r24,
+the release run of version 1.0, made by one ``make signoff`` from a clean checkout of commit ``dbcaded``, unless
+another run is named. Section 10 lists the misses that remain. The function
 behind the ports is given in the Boerne-HPU Block Specification, and the ports and registers in the Boerne-HPU
 Interface Specification.
 
@@ -44,7 +44,7 @@ The upper edge carries the links in the matrix's column order, with link k over 
 12.35 um apart, and pins on the lower edge 4.6 um apart.
 
 The table below gives each interface's pins by edge, with the centres of its outermost pins. It is generated from
-the abstract of run r12 by ``scripts/pin_table.py`` and is generated again whenever the pins move.
+the abstract of run r24 by ``scripts/pin_table.py`` and is generated again whenever the pins move.
 
 =============  ===============================================================  =====  =====  =====  ==================
 Interface      Pins                                                             Count  Edge   Layer  Position (um)
@@ -93,51 +93,53 @@ clk_col   upper edge  40 MHz      20 MHz  equal-path inverter trunk of four stag
 clk_ahb   lower edge  50 MHz      20 MHz  local tree beside the AHB-Lite pins, not gated.
 ========  ==========  ==========  ======  ================================================================
 
-Run r23 is the first routed database with these trunks; its clock figures are in section 10. The figures of
-sections 3.2 onwards are still run r12's, whose trunks were repeater chains along the bands with a planned region
-mean of 2.8 ns.
+The clock tree stage balances these trunks on wire parasitics estimated from placement, where every region's mean
+lies within the plan. On the routed block nine of the twelve regions come out below the plan's band (section 3.2),
+and clk_core skew misses its limit (section 10).
 
 3.2 Measured Latency
 --------------------
 
 The clk_core latency of each region is given below, as the project's clock report measured it on the final
-database of run r12 at ss_100C_1v60 with extracted parasitics. Latencies run from the clock pin to the clock pins of registers and
-macros and include the 0.14 ns of the assumed pin driver. Every region misses the plan (section 10).
+database of run r24 at ss_100C_1v60 with extracted parasitics. Latencies run from the clock pin to the clock pins of
+registers and macros and include the 0.066 ns of the assumed pin driver to the first load. Link 2, link 3 and the
+engine lie within the plan's 3.20 ns +- 0.25 ns; the other regions lie below it (section 10).
 
 ==========  ================================  =====  =========  ========  ========
 Region      Gate                              Sinks  Mean (ns)  Min (ns)  Max (ns)
 ==========  ================================  =====  =========  ========  ========
-link0       ``g_link_gate[0].u_gate.u_cell``  392    4.358      3.897     4.791
-link1       ``g_link_gate[1].u_gate.u_cell``  392    4.146      3.616     4.722
-link2       ``g_link_gate[2].u_gate.u_cell``  392    4.323      3.825     4.706
-link3       ``g_link_gate[3].u_gate.u_cell``  392    4.328      3.821     5.001
-link4       ``g_link_gate[4].u_gate.u_cell``  392    4.284      3.706     4.726
-link5       ``g_link_gate[5].u_gate.u_cell``  392    4.024      3.697     4.500
-link6       ``g_link_gate[6].u_gate.u_cell``  392    3.856      3.575     4.479
-link7       ``g_link_gate[7].u_gate.u_cell``  392    3.849      3.595     4.049
-engine      ``u_engine_gate.u_cell``          6387   4.328      3.936     4.889
-member      ``u_member_gate.u_cell``          205    4.285      4.063     4.414
-walk        ``u_walk_gate.u_cell``            93     3.601      3.297     3.947
-always_on   none                              1008   4.058      3.583     4.623
+link0       ``g_link_gate[0].u_gate.u_cell``  392    2.813      2.503     3.022
+link1       ``g_link_gate[1].u_gate.u_cell``  392    2.898      2.441     3.020
+link2       ``g_link_gate[2].u_gate.u_cell``  392    3.019      2.505     3.271
+link3       ``g_link_gate[3].u_gate.u_cell``  392    3.036      2.624     3.332
+link4       ``g_link_gate[4].u_gate.u_cell``  392    2.923      2.563     3.196
+link5       ``g_link_gate[5].u_gate.u_cell``  392    2.773      2.458     2.932
+link6       ``g_link_gate[6].u_gate.u_cell``  392    2.721      2.515     3.028
+link7       ``g_link_gate[7].u_gate.u_cell``  392    2.735      2.382     2.823
+engine      ``u_engine_gate.u_cell``          6387   2.987      2.669     3.385
+member      ``u_member_gate.u_cell``          205    2.728      2.361     2.816
+walk        ``u_walk_gate.u_cell``            93     2.603      2.318     2.827
+always_on   none                              1024   2.888      2.489     3.330
 ==========  ================================  =====  =========  ========  ========
 
-In run r12, clk_core reaches its 10,829 sinks between 3.297 and 5.001 ns, and clk_col reaches its 5,906 sinks
-between 2.218 and 4.370 ns, by the same report. The clock report gives no mean for clk_col. Its mean over the
-registers is 3.739 ns, which is sign-off's mean clock arrival in the same run (section 3.3).
+In run r24, clk_core reaches its 10,845 sinks between 2.318 and 3.385 ns, and clk_col reaches its 5,906 sinks
+between 2.170 and 2.736 ns, by the same report. The clock report gives no mean for clk_col; its mean over the
+registers is 2.360 ns, which is sign-off's mean clock arrival in the same run (section 3.3).
+
 
 3.3 Mean Clock Arrival
 ----------------------
 
 Port budgets count from the mean clock arrival over the block's registers (section 4). The arrivals that sign-off
-measured in run r12 are listed below, midway between early and late arrival and with the pin driver included. The
+measured in run r24 are listed below, midway between early and late arrival and with the pin driver included. The
 chip balances its own launching and capturing registers against them.
 
 ========  ============  ============  ============
 Clock     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ========  ============  ============  ============
-clk_core  4.041 ns      2.233 ns      1.447 ns
-clk_col   3.739 ns      2.053 ns      1.334 ns
-clk_ahb   0.561 ns      0.323 ns      0.218 ns
+clk_core  2.795 ns      1.572 ns      1.053 ns
+clk_col   2.360 ns      1.345 ns      0.909 ns
+clk_ahb   0.623 ns      0.358 ns      0.242 ns
 ========  ============  ============  ============
 
 
@@ -176,7 +178,7 @@ input and 20 fF on every output. Every output is driven from a flop.
 
 The links are timed from the ``clk_col`` pin and not from the tree, so the forwarded clock and its data must reach
 the block's pins within these budgets, whatever delay the chip's routing adds to either. Hold at the link inputs is
-met inside the block for data that changes 1.0 ns after the edge at the pin (r12).
+met inside the block at every corner for data that changes 1.0 ns after the edge at the pin (r24).
 
 
 5 Power
@@ -193,7 +195,7 @@ The abstract offers ``VPWR`` and ``VGND`` on the met4 stripes alone. The block's
 obstructions, because they are the part of the chip's strap grid that crosses the block. The chip's straps join
 them at their ends, at the feed points of section 5.2. Any other chip met5 over the block would short to them.
 
-The straps of run r12 are listed below.
+The straps of run r24 are listed below.
 
 ======  =====  =====================================  =================================
 Rail    Count  Centre lines (um)                      Extent (um)
@@ -207,7 +209,7 @@ VGND    2      y = 18.70 and 25.50, short, unfed      under the member store and
 5.2 Feed Points
 ---------------
 
-The IR-drop analysis feeds each rail at the points below and nowhere else. These are the points at which the
+The IR-drop analysis of run r24 fed each rail at the points below and nowhere else. These are the points at which the
 chip's straps must join the block's.
 
 ======  ============================================  ===========
@@ -225,15 +227,15 @@ The block's share of the static IR drop is 3% per rail, counted from the feed po
 drops of the levels add, so the chip grid's own drop up to the feed points must fit within the chip's share and
 cannot use the block's. At the slow corner's 1.60 V, 3% is 48 mV.
 
-The drop measured in run r12 is given below. It was computed at 82.0 mW of total power from the workload run, with
+The drop measured in run r24 is given below. It was computed at 87.6 mW of total power from the workload run, with
 the SRAMs' power taken from their Liberty views and the specification's macro powers, so it is an estimate. The
 worst point lies at the middle of the lower edge, furthest from the feed points.
 
 ======  ==============  ========================  ==========
-Rail    Drop (r12)      Worst point x, y (um)     Limit
+Rail    Drop (r24)      Worst point x, y (um)     Limit
 ======  ==============  ========================  ==========
-VPWR    18.8 mV, 1.17%  3,313.38, 29.92           3%
-VGND    18.8 mV, 1.18%  3,313.38, 32.64           3%
+VPWR    19.9 mV, 1.24%  3,314.30, 13.60           3%
+VGND    20.0 mV, 1.25%  3,314.30, 10.88           3%
 ======  ==============  ========================  ==========
 
 
@@ -245,7 +247,7 @@ The abstract blocks every layer up to met4 over the core span, and met5 on the s
 them to the feed points. Pins are reached on met2 from outside the outline.
 
 Inside the block, each SRAM keeps a halo of 10 um in which no standard cell stands, and no standard-cell row narrower
-than 14 um is left beside it. The macros of run r12 are placed as listed below.
+than 14 um is left beside it. The macros of run r24 are placed as listed below.
 
 =========================================  =====================================  ====================  ===========
 Instance                                   Macro                                  Lower left (um)       Orientation
@@ -261,15 +263,15 @@ Instance                                   Macro                                
 =============
 
 The block has eight scan chains, each on one clock, so no chain needs a lockup latch. Chain k runs from
-``scan_in[k]`` to ``scan_out[k]``. The chains of run r12 are listed below.
+``scan_in[k]`` to ``scan_out[k]``. The chains of run r24 are listed below.
 
 =====  ========  ===========
-Chain  Clock     Flops (r12)
+Chain  Clock     Flops (r24)
 =====  ========  ===========
-0      clk_core  2,703
-1      clk_core  2,702
-2      clk_core  2,702
-3      clk_core  2,702
+0      clk_core  2,707
+1      clk_core  2,706
+2      clk_core  2,706
+3      clk_core  2,706
 4      clk_col   1,969
 5      clk_col   1,969
 6      clk_col   1,968
@@ -324,38 +326,41 @@ The corners are ss_100C_1v60 (slow), tt_025C_1v80 (typical) and ff_n40C_1v95 (fa
 times. Each timing model is written from the functional SDC with its ``set_driving_cell`` lines removed, because
 the model would otherwise count the assumed drivers into every arc, clock pins included. The models hold
 setup and hold checks at the inputs, clock-to-output delays at the outputs and the clock tree delay of each clock
-pin (clk_core 2.993 to 4.618 ns at slow, r12). They carry no arcs for ``test_mode``, ``scan_en`` and the unread
+pin (clk_core 2.107 to 3.122 ns at slow, r24). They carry no arcs for ``test_mode``, ``scan_en`` and the unread
 inputs (bits 47 to 42 of each link word and ``ahb_htrans[0]``). The SRAMs have typical-corner Liberty only, so the
 slow and fast models and every figure that rests on the SRAMs' timing or power are estimates.
 
 The SDC names the block's own registers and pins, so it serves flat timing of the block's netlist with its SPEF. Its
 port budgets name, as reference pin, the register nearest the mean clock arrival at the slow and the fast corner,
-and its SRAM derates name the macros by cell alone. The total wire capacitance of the three SPEF files is 1,463.9,
-1,357.8 and 1,202.9 pF (r12), equal to that of sign-off's own extraction.
+and its SRAM derates name the macros by cell alone. The total wire capacitance of the three SPEF files is 1,512.7,
+1,399.3 and 1,239.0 pF (r24), equal to that of sign-off's own extraction.
 
 
 10 Open Misses
 ==============
 
-The block misses the targets below on the final database of run r23 (commit ``de566dc``), with the equal-path
-trunk. Each stands in the sign-off configuration's pending list with its cause.
+The block misses the targets below on the final database of run r24 (commit ``dbcaded``). Each stands in the
+sign-off configuration's pending list with its cause.
 
 ==========================================  =====================  ==============================================
-Target                                      Specification          Run r23
+Target                                      Specification          Run r24
 ==========================================  =====================  ==============================================
-clk_core insertion, every gate open         3.5 ns                 3.629 ns
-clk_core skew, every gate open              0.7 ns                 1.314 ns
-clk_core, one region open alone             3.5 ns, 0.7 ns         3.613 to 3.629 ns, skew 1.116 to 1.299 ns
-Region mean clk_core latency                3.20 ns, within 0.25   2.596 to 3.216 ns; 8 of 12 regions below the
+clk_core skew, every gate open              0.7 ns                 1.066 ns
+clk_core skew, one region open alone        0.7 ns                 0.841 to 1.012 ns
+Region mean clk_core latency                3.20 ns, within 0.25   2.603 to 3.036 ns; 9 of 12 regions below the
                                             ns                     band
-Slew                                        1.5 ns                 3.962 ns at ``_67889_/B1``, a net that global
-                                                                   routing took round the engine
-Antenna                                     ratio limits           1 net over, side-area ratio 486.54 against
-                                                                   400 on met1
-Clock slew at tt_025C_1v80                  150 ps                 153.4 ps, 20 of 16,841 register clock pins
+Slew                                        1.5 ns                 12 pins, worst 2.676 ns at ss_100C_1v60
+Capacitance                                 Liberty's limits       2 pins: a repair buffer's output at 219.3 fF
+                                                                   against 198.7 fF, and bank 4's ``dout1[24]``
+                                                                   at 30.82 fF against 27.56 fF
+Antenna                                     ratio limits           7 nets over, worst side-area ratio 1,252.04
+                                                                   against 400 on met3
+Idle standard-cell power                    15% of full load       17.69%
 ==========================================  =====================  ==============================================
 
-Setup, hold, removal and output hold are met at every corner in both modes (worst setup +0.219 ns, r23), clk_col
-meets its insertion and skew targets (2.711 ns, 0.546 ns), port register skew is met in both modes, and there is no
-capacitance miss. The clk_core latency reaches the chip through the port budgets of section 4, which count from its
-mean arrival. The antenna net lies inside the block, so a chip-level antenna check on the GDS reports it too.
+Setup, hold, removal and output hold are met at every corner in both modes (worst setup +0.218 ns at
+ss_100C_1v60, worst hold +0.049 ns at ff_n40C_1v95), clk_core insertion meets 3.5 ns (3.385 ns), clk_col meets its
+insertion and skew targets (2.736 ns, 0.565 ns), clock slew and port register skew are met in both modes, and the
+gate wake-up takes at most 1.15 core cycles. The clk_core latency reaches the chip through the port budgets of
+section 4, which count from its mean arrival. The antenna nets lie inside the block, so a chip-level antenna check
+on the GDS reports them too.

@@ -714,9 +714,9 @@ chip grid up to them is outside the block's 3%. The feed points used by the anal
 ======  ========================================  ======================================  ====================
 Rail    met5 strap                                Feed point x, y (um)                    Status
 ======  ========================================  ======================================  ====================
-VPWR    27 straps at y = 30.88 + 40k (k = 0 to    x = 30.00 and 6,590.00 on every strap,  analysed in run r12
+VPWR    27 straps at y = 30.88 + 40k (k = 0 to    x = 30.00 and 6,590.00 on every strap,  analysed in run r24
         26), x = 29.32 to 6,590.92                54 points
-VGND    27 straps at y = 50.88 + 40k (k = 0 to    x = 50.00 and 6,570.00 on every strap,  analysed in run r12
+VGND    27 straps at y = 50.88 + 40k (k = 0 to    x = 50.00 and 6,570.00 on every strap,  analysed in run r24
         26), ending at x = 6,570.92; the two      54 points
         short straps under the engine macros
         are not fed

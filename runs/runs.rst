@@ -61,6 +61,10 @@ r23    de566dc   final database and     +0.219     0.0         met (every corner
                  GDS, global route in
                  sessions, whole
                  sign-off run
+r24    dbcaded   release run: clean     +0.218     0.0         met (every corner)   left      0      52%
+                 checkout to final
+                 database, views and
+                 whole sign-off run
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -120,3 +124,5 @@ ss_100C_1v60, ff_n40C_1v95 and tt_025C_1v80 in both modes); its overflow column 
 (a little overflow left, GRT-0115), its DRC column is sign-off's ``routing`` check, and its utilization is the global
 route stage's.
 
+Run r24 is the release run of version 1.0: ``make signoff`` from a clean checkout of commit ``dbcaded`` with an empty
+home folder (``runs/r24_release_run.rst``). Its columns are read as r23's.

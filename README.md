@@ -8,53 +8,49 @@ macros, clocked at 75 MHz on a regionally gated clock trunk, with an AHB-Lite po
 counters. The datasheets are in `doc/`: the specification, the interface, the integration notes for the top-level
 owner and the review table.
 
-![Routed block, run r23: met1 green, met2 orange, met3 light blue, met4 dark blue](runs/r23_routed.png)
+![Routed block, run r24: met1 green, met2 orange, met3 light blue, met4 dark blue](runs/r24_routed.png)
 
 ## Targets and results
 
-The table below holds the specification's targets against the latest measured results, with the run and commit
-behind each figure. Run r23 (commit `de566dc`, rebuilt from the committed files) is the latest run taken to a final
-database and a whole sign-off run; rows that name r12 or earlier were not measured again on it. Runs are recorded
-in `runs/`, and every miss stands in `signoff/pending`.
+The table holds the specification's targets against the results of run r24, the release run of version 1.0: one
+`make signoff` from a clean checkout of commit `dbcaded`. Rows that name another run or commit were not measured
+by it. The run is recorded in `runs/r24_release_run.rst`, and every miss stands in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained hit rate, member readout off | 64 Mhit/s or more | 68.93 Mhit/s | bench `+test=workload`, `cd466f4` |
-| Standard cells | about 38,000 (ceiling 76,000) | 61,397 in the flow's synthesis at `SLOTS` = 16, the legal value nearest the estimate | r07, `d748ca0` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off `mutants`, `cd466f4` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | sign-off `coverage`, `cd466f4` |
-| Starting utilization | 46% | 46.01% | r12, `scripts/utilization.tcl` |
-| Die area | 7,405,000 um2 at most | 7,404,560 um2 (6,607.44 x 1,120.64 um), frozen in the floorplan | r12; fixed from `275df71` |
-| clk_core insertion, skew, every gate open | 3.5 ns, 0.7 ns | 3.629 ns, 1.314 ns: missed (the clock tree stage read 3.461 ns, 0.682 ns on placement parasitics, r17) | r23, `de566dc` final database |
-| clk_core, one region open alone | 3.5 ns, 0.7 ns | 3.613 to 3.629 ns, 1.116 to 1.299 ns: missed | r23, `de566dc` final database |
-| Region mean clk_core latency | trunk plan (3.20 ns) within 0.25 ns | 2.596 to 3.216 ns: 4 of 12 regions within the band, 8 below it | r23, `de566dc` final database |
-| clk_col insertion, skew | 3.0 ns, 0.6 ns | 2.711 ns, 0.546 ns | r23, `de566dc` final database |
-| Clock slew at tt_025C_1v80, port skew | 150 ps; sign-off's port skew | 20 of 16,841 clock pins over, worst 153.4 ps; port skew met in both modes | r23, `de566dc`, sign-off `clocks` |
-| Setup, every corner, both modes | 0 ns | met; worst +0.219 ns at ss_100C_1v60 in func | r23, `de566dc`, sign-off `slack` |
-| Hold and removal, both modes | 0 ns | met at every corner | r23, `de566dc`, sign-off `slack` |
-| Slew and capacitance | Liberty's and the constraints' limits | 1 slew miss, _67889_/B1 at 3.962 ns against 1.5 ns (a detoured net); no capacitance miss | r23, `de566dc`, sign-off `electrical` |
-| Routing, DRC, LVS | clean | no routing marker, no DRC marker, LVS passes | r23, `de566dc`, sign-off `routing`, `drc`, `lvs` |
-| Antenna | no net over its ratio | 1 net (net16173, ratio 486.54 against 400 on met1) after three antenna rounds | r23, `de566dc`, sign-off `antenna` |
-| Idle standard-cell power | 15% of full load or less | 13.46% (8.03 mW against 59.62 mW) | r12, `scripts/idle_power.sh` |
-| Gate wake-up | within two core cycles of the FIFO going non-empty | 3.93 to 4.01 core cycles from the write into an empty FIFO: missed (r12, woken from the empty flag); at most 1.15 cycles with the capture valid wake of `430ff3e` on a clock tree database, enable slack +4.54 ns or more | r12 final database; `430ff3e`; `scripts/wake_up.sh` |
-| Scan shift through every chain | every chain shifts its pattern | 8 of 8 chains, 500 bits each | r23 final netlist, `scripts/scan_shift.py` |
-| Control outputs after reset, four-state | none unknown | none unknown for 400 core cycles | `de566dc` (r23), `scripts/reset_x.sh` |
-| Static IR drop | 3% per rail or less | 1.24% on VPWR, 1.25% on VGND | r23, `de566dc`, sign-off `ir` |
+| Sustained hit rate, member readout off | 64 Mhit/s or more | 68.93 Mhit/s | r24, `dbcaded`, sign-off `bench` (`+test=workload`) |
+| Standard cells | about 38,000 (ceiling 76,000) | 61,304 in synthesis at `SLOTS` = 16, the legal value nearest the estimate (55,939 without buffers and ties); 83,098 placed with scan, clock trees, repair buffers and diodes | r24, `dbcaded`, sign-off `size` and `placement` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r24, `dbcaded`, sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | r24, `dbcaded`, sign-off `coverage` |
+| Starting utilization | 46% | 46.01% | r24, `dbcaded`, `scripts/utilization.tcl` |
+| Die area | 7,405,000 um2 at most | 7,404,560 um2 (6,607.44 x 1,120.64 um), frozen in the floorplan | r24, `dbcaded` |
+| clk_core insertion, skew, every gate open | 3.5 ns, 0.7 ns | 3.385 ns; skew 1.066 ns: missed (0.682 ns at the clock tree stage on placement parasitics) | r24, `dbcaded`, `scripts/clock_report.tcl` |
+| clk_core, one region open alone | 3.5 ns, 0.7 ns | 3.330 to 3.385 ns; skew 0.841 to 1.012 ns: missed | r24, `dbcaded` |
+| Region mean clk_core latency | trunk plan (3.20 ns) within 0.25 ns | 2.603 to 3.036 ns: 3 of 12 regions within the band, 9 below it | r24, `dbcaded` |
+| clk_col insertion, skew | 3.0 ns, 0.6 ns | 2.736 ns, 0.565 ns | r24, `dbcaded` |
+| Clock slew at tt_025C_1v80, port skew | 150 ps; sign-off's port skew | met in both modes | r24, `dbcaded`, sign-off `clocks` |
+| Setup, every corner, both modes | 0 ns | met; worst +0.218 ns at ss_100C_1v60 in func | r24, `dbcaded`, sign-off `slack` |
+| Hold and removal, both modes | 0 ns | met at every corner | r24, `dbcaded`, sign-off `slack` |
+| Slew and capacitance | Liberty's and the constraints' limits | 12 slew pins (worst 2.676 ns against 1.5 ns) and 2 capacitance pins (219.3 fF against 198.7 fF; an SRAM read data pin at 30.82 fF against 27.56 fF): missed | r24, `dbcaded`, sign-off `electrical` |
+| Routing, DRC, LVS | clean | no routing marker, no DRC marker, LVS passes (SRAMs as black boxes) | r24, `dbcaded`, sign-off `routing`, `drc`, `lvs` |
+| Antenna | no net over its ratio | 7 nets (worst 1,252.04 against 400 on met3): missed; r23 left 1 | r24, `dbcaded`, sign-off `antenna` |
+| Idle standard-cell power | 15% of full load or less | 17.69% (11.63 mW against 65.75 mW): missed | r24, `dbcaded`, `scripts/idle_power.sh` |
+| Gate wake-up | within two core cycles of the FIFO going non-empty | 0.94 to 1.15 core cycles from the write into an empty FIFO; enable slack +3.843 ns or more | r24, `dbcaded`, `scripts/wake_up.sh` |
+| Scan shift through every chain | every chain shifts its pattern | 8 of 8 chains, 500 bits each | r24, `dbcaded`, `scripts/scan_shift.py` |
+| Control outputs after reset, four-state | none unknown | none unknown for 400 core cycles | r24, `dbcaded`, `scripts/reset_x.sh` |
+| Static IR drop | 3% per rail or less | 1.24% on VPWR, 1.25% on VGND | r24, `dbcaded`, sign-off `ir` |
 
 ## Status
 
-The block is not signed off. Run r23's whole sign-off run on its final database (commit `de566dc`) passed setup
-and hold at every corner in both modes, routing, DRC, LVS, IR drop, power, the bench, coverage and mutants, and left
-three checks open: `antenna` (1 net), `electrical` (1 slew pin on a net that global routing took round the engine)
-and `clocks` (clock slew at tt_025C_1v80 up to 153.4 ps against 150 ps on 20 pins). On the same database clk_col
-meets its insertion and skew targets, and clk_core misses insertion (3.629 ns), skew (1.314 ns) and eight of its
-twelve region means, which met at the clock tree stage on placement parasitics. The route stage took 56 minutes
-(r12: 2 h 48 min) and the global route sessions 85 minutes; with the sign-off command's DRC (63 minutes) a whole
-`make signoff` takes about four and a half hours, against the three that the closure work aims at. The
-scripted ECO stage is not in the chain: on r23's route it found no cell to change for the slew miss. The run is
-recorded in `runs/r23_global_route_sessions.rst`. The run's verdict was `SIGNOFF FAIL`, because `slack` failed on a
-pending row that the run had passed and `record` on main figures that had moved since r12; the row is gone and the
-record is renewed.
+Version 1.0 is released, and the block is not signed off: run r24's verdict was `SIGNOFF FAIL`, with `antenna` and
+`electrical` open and `clocks` failed only on a pending row for a miss that the run no longer has. Setup and hold at
+every corner in both modes, clock slew and port skew, routing, DRC, LVS, IR drop, power, the bench, coverage,
+mutants and equivalence pass, and so do clk_core insertion, clk_col, the gate wake-up, the scan chains and the reset
+check. Open are clk_core skew and region means (the tree stage's wire estimate differs from the routed trunk),
+antenna (7 nets), slew and capacitance (12 and 2 pins) and idle power (17.69%); `signoff/pending` gives each with its
+cause, and the release notes (`doc/release_notes.rst`) with its best figure. A whole `make signoff` took
+4 h 18 min (the flow 3 h 25 min, of it 92 min in the route stage). The integration notes (`doc/integration.rst`)
+give the top-level owner the pins, clocks, budgets, grid and open misses.
 
 Known weaknesses of the bench, with the mutant survivors they leave, are listed in the Boerne-HPU Design Review,
 section 3 (`doc/design_review.rst`).
@@ -88,7 +84,8 @@ the early sign-off run on the placed database and the floorplan check. Other tar
 | `make place`, `make tree`, `make cts` | the flow up to placement, the clock trunks, then repair in both modes |
 | `make global_route`, `make route` | global routing with repair and hold sessions; detailed routing with antenna rounds |
 | `make final`, `make gds`, `make views` | the final database, the GDS, and the hand-off views (abstract, Liberty, SPEF, netlist, SDC) |
-| `make signoff` | everything to GDS and views, the sign-off command and the project's own scripts |
+| `make signoff` | everything to GDS and views, then the sign-off command with the project's own scripts beside it (their output in `build/measure.log`) |
 | `make measure` | utilization, clock report, idle power and wake-up |
 | `make scan-shift`, `make reset-x` | the scan shift simulation on the final netlist, the four-state reset simulation |
 | `make clock-report CLOCK_DB=...` | the clock targets on any placed database |
+| `TRUNK_MODE=estimate openroad -no_init -exit scripts/trunk_parasitics.tcl > est.log`, the same with `TRUNK_MODE=extracted` into `ext.log`, then `scripts/trunk_compare.py est.log ext.log` | the clock trunk's wire capacitance and gate arrivals on the final database, placement estimate against extraction |

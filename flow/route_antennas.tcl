@@ -4,14 +4,14 @@
 # ============================================================================
 
 # Five rounds at most, since each costs a detailed route. The first takes
-# the bulk and the second the few nets still over after the first one's
-# route. From the third round on, each round asks for a margin 10% wider
-# than the one before (10%, 10%, 20%, 30%, 40%), so that a net still over
-# its ratio gets more diodes: run r23's third round, at 10%, put 5 diodes on
-# two nets and left one of them at 486.54 against 400 on met1. A net that
-# diodes cannot repair draws a warning (GRT-0243). A round whose route ends
-# with markers also ends the loop. The block is saved after each round, so a
-# round that stops on an error leaves the one before.
+# the bulk and the later ones the few nets still over after the route before.
+# Every round asks for the same margin of 10%. Run r24 widened it from the
+# third round on (20, 30 and 40%): the wider margins put 212, 279 and 625
+# diodes on nets near their limits, the routes round them broke the rule on
+# other nets, and the count went from 3 to 7 nets. A net that diodes cannot
+# repair draws a warning (GRT-0243). A round whose route ends with markers
+# also ends the loop. The block is saved after each round, so a round that
+# stops on an error leaves the one before.
 proc repair_routed_antennas {fillers route_options {round_limit 5}} {
     set report     $::build/reports/10_antennas_route.rpt
     set drc_report [dict get $route_options -output_drc]
@@ -58,7 +58,7 @@ proc repair_routed_antennas {fillers route_options {round_limit 5}} {
             }
 
             # repair_antennas returns the diodes of the whole session.
-            set margin   [expr {10 * max(1, $round - 1)}]
+            set margin   10
             set total    [repair_antennas ${::cell_prefix}__diode_2 -diode_only -iterations 1 -ratio_margin $margin]
             set inserted [expr {$total - $diodes}]
             set diodes   $total

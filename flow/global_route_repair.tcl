@@ -47,20 +47,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_repair.rpt
 estimate_parasitics -global_routing
-set setup_repaired [worst_slack -max]
-
-# Setup repair adds and resizes cells after the electrical repair above, and
-# on run r24 seven pins on its cells were over their slew limit at this
-# session's end; the route stage's diodes took them to twelve slew and two
-# capacitance misses at sign-off. Slew and capacitance are therefore
-# mended once more on the routes that setup repair left.
-repair_electrical
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_electrical.rpt
-estimate_parasitics -global_routing
-puts [format "global route: setup wns %.3f ns after the full route, %.3f ns after its repair, %.3f ns after the electrical repair" \
-    $setup_before $setup_repaired [worst_slack -max]]
+puts [format "global route: setup wns %.3f ns after the full route, %.3f ns after its repair" \
+    $setup_before [worst_slack -max]]
 set antennas_after [check_antennas -report_file $build/reports/10_antennas_after.rpt]
 puts "antennas: $antennas_after nets on the new routes"
 check_placement -verbose

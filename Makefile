@@ -167,8 +167,9 @@ $(eval $(call stamp,global_route_timing,$(BUILD)/9_cts.odb flow/global_route.tcl
 $(eval $(call stamp,global_route,$(BUILD)/10_1_timing.odb flow/global_route_antennas.tcl flow/global_route_repair.tcl flow/global_route_shift.tcl \
     flow/global_route_hold.tcl flow/route_layers.tcl flow/route_repair.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
 $(eval $(call stamp,route,$(BUILD)/10_global_route.odb flow/route.tcl flow/route_antennas.tcl $(LIBRARY) $(SDC)))
-$(eval $(call stamp,eco,$(BUILD)/10_route.odb flow/extract.tcl flow/eco.tcl flow/route_layers.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
-$(eval $(call stamp,final,$(BUILD)/10_route.odb flow/finish.tcl $(LIBRARY) $(SDC)))
+$(eval $(call stamp,eco,$(BUILD)/10_route.odb flow/extract.tcl flow/eco.tcl flow/clock_trim.tcl flow/trunk_plan.tcl \
+    flow/route_layers.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
+$(eval $(call stamp,final,$(BUILD)/11_eco.odb flow/finish.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def scripts/stream_gds.py))
 $(eval $(call stamp,abstract,$(BUILD)/6_final.odb scripts/view_abstract.tcl $(LIBRARY)))
 $(foreach mode,$(MODES),$(eval $(call stamp,sdc_$(mode),$(BUILD)/6_final.odb $(filter %.spef,$(FINAL)) \
@@ -192,9 +193,11 @@ $(BUILD)/10_global_route.odb: $(BUILD)/stamps/global_route
 $(BUILD)/10_route.odb: $(BUILD)/stamps/route
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
-# Timing ECO on the routed block, with parasitics extracted in a session of
-# their own. The stage fails and leaves no 11_eco.odb when its round would
-# leave timing, slew, capacitance, routing or antennas worse than it found.
+# ECO on the routed block, with parasitics extracted in a session of their
+# own: clk_core trims, then the last slew, capacitance, setup and hold misses.
+# The final stage reads its block. The stage fails and leaves no 11_eco.odb
+# when its round would leave timing, slew, capacitance, routing or antennas
+# worse than it found.
 $(BUILD)/11_eco.odb: $(BUILD)/stamps/eco
 	$(call run,extract,EXTRACT_STAGE=10_route $(OPENROAD) flow/extract.tcl)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Timing ECO on the routed block
+# Clock trims and timing ECO on the routed block
 # ============================================================================
 
 source flow/lib.tcl
@@ -200,6 +200,13 @@ global_route -start_incremental
 # that. The placement is legal here, so this run moves nothing.
 detailed_placement
 
+# Clock trims
+# Delay cells in front of the clk_core gates whose sinks the routed trunk
+# brings early, chosen on the extracted parasitics (flow/clock_trim.tcl).
+source flow/trunk_plan.tcl
+source flow/clock_trim.tcl
+set trims [clock_trim]
+
 # Macro outputs
 # A macro's pin cannot be resized, so a pin over its limit gets a buffer
 # 4 um outside the macro edge nearest to it, which then drives the old wire.
@@ -334,6 +341,13 @@ foreach net [$block getNets] {
     }
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
         dict set changed $name $net
+    }
+}
+# A trunk net that feeds a trim cell in place of a gate is routed again on
+# purpose, so its wire length is no longer compared.
+foreach name [dict keys $changed] {
+    if {[dict exists $trunk_lengths $name]} {
+        dict unset trunk_lengths $name
     }
 }
 dict for {name net} $changed {
@@ -525,6 +539,7 @@ puts $handle [format "%-36s %8d %8d" "slew and capacitance misses" [llength $mis
 puts $handle [format "%-36s %8d %8d" "antenna nets" [llength $antennas_before] [llength $antennas]]
 puts $handle [format "%-36s %8s %8d" "routing violations" "" $violations]
 puts $handle ""
+puts $handle [format "%-36s %8d" "clock trim cells" [llength $trims]]
 puts $handle [format "%-36s %8d" "macro outputs buffered" $macro_buffers]
 puts $handle [format "%-36s %8d" "cells resized or moved" $resized]
 puts $handle [format "%-36s %8d" "cells added" $added]

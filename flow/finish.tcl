@@ -6,7 +6,7 @@
 source flow/lib.tcl
 
 set ::clock_tree_built 1
-open_stage 10_route
+open_stage 11_eco
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -4,13 +4,14 @@
 # ============================================================================
 # The clock tree stage balances the trunks on wire parasitics estimated from
 # placement. This script reads a routed database once with that estimate and
-# once with its extracted SPEF, and prints for each trunk net its
+# once with its extracted SPEF, or a globally routed database with the
+# estimate from its global routes, and prints for each trunk net its
 # half-perimeter and wire capacitance, and for each clock gate its clock
 # arrival at ss_100C_1v60, so that the two can be set side by side.
 #
 #   TRUNK_DB     routed database (default build/boerne_hpu/6_final.odb)
 #   TRUNK_SPEF   its slow-corner SPEF (default: the database's _slow.spef)
-#   TRUNK_MODE   estimate or extracted
+#   TRUNK_MODE   estimate (placement), global (global routes) or extracted
 #
 # Output lines:
 #   NET  <driver> <net> <loads> <hpwl um> <wire fF>
@@ -23,8 +24,8 @@ set_thread_count 3
 set database [expr {[info exists ::env(TRUNK_DB)] ? $::env(TRUNK_DB) : "$build/6_final.odb"}]
 set spef     [expr {[info exists ::env(TRUNK_SPEF)] ? $::env(TRUNK_SPEF) : "[file rootname $database]_slow.spef"}]
 set mode     [expr {[info exists ::env(TRUNK_MODE)] ? $::env(TRUNK_MODE) : ""}]
-if {$mode ni {estimate extracted}} {
-    error "TRUNK_MODE must be estimate or extracted, not '$mode'"
+if {$mode ni {estimate global extracted}} {
+    error "TRUNK_MODE must be estimate, global or extracted, not '$mode'"
 }
 if {![file readable $database]} {
     error "no readable database $database"
@@ -41,6 +42,10 @@ if {$mode eq "extracted"} {
         error "no readable SPEF $spef"
     }
     read_spef -corner slow $spef
+} elseif {$mode eq "global"} {
+    source flow/route_layers.tcl
+    route_layers
+    estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }

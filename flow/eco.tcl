@@ -134,7 +134,7 @@ proc cut_trunks {} {
 # this test: the router's connectivity check (DRT-0206) found two such nets
 # when it next ran on the block.
 proc route_block {} {
-    detailed_route {*}$::route_options
+    route_with_access
     set cut [cut_trunks]
     if {[llength $cut]} {
         puts "eco: [llength $cut] trunk nets cut by the router are routed again"
@@ -142,9 +142,47 @@ proc route_block {} {
             odb::dbWire_destroy [$net getWire]
             lappend ::trunks_rerouted [$net getName]
         }
-        detailed_route {*}$::route_options
+        route_with_access
     }
 }
+
+# On run r24's routed block, with 128 cells added, detailed_route stopped at
+# the end of its first pass with DRT-1231 on a flop's reset pin that no
+# change had touched: the pin had lost its access point beside a new cell.
+# The nets on such pins lose their wires and the route runs again, up to
+# three times.
+proc route_with_access {} {
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$::route_options} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {![llength $pins] || $attempt >= 3} {
+            error "detailed_route stopped: $message"
+        }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "DRT-1231 names $pin, whose cell is not in the block"
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "DRT-1231 names $pin, which is on no net"
+            }
+            set net [$iterm getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend ::access_rerouted [$net getName]
+            puts "eco: $pin has no access point (DRT-1231), [$net getName] is routed again"
+        }
+    }
+}
+set access_rerouted {}
 
 # ----------------------------------------------------------------------------
 # Before
@@ -409,10 +447,10 @@ route_block
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-# A net that breaks an antenna rule now and did not before gets diodes, up
-# to three rounds. Every net is checked, since the router also reroutes
-# nets beside the changed ones. Diodes go on every net over its ratio, so
-# the nets that the route stage left get them as well. The clock nets lose
+# Every net that breaks an antenna rule gets diodes, up to three rounds at
+# a 10% margin, as in the route stage: the nets that the route stage left,
+# and new ones, since the router also reroutes nets beside the changed
+# ones. The clock nets lose
 # their non-default rule and dont_touch for the repair alone, as in the
 # route stage (ODB-0373, GRT-0183).
 set kept_rules {}
@@ -428,16 +466,13 @@ foreach net [$block getNets] {
 set antennas [antenna_nets $build/reports/11_antennas.rpt]
 set diodes   0
 set round    0
-while {$round < 3} {
+while {$round < 3 && [llength $antennas]} {
     set new_antennas [lmap name $antennas {
         if {$name in $antennas_before} continue
         set name
     }]
-    if {![llength $new_antennas]} {
-        break
-    }
     incr round
-    puts "eco: antenna round $round for [llength $new_antennas] new antenna nets, [llength $antennas] in all"
+    puts "eco: antenna round $round for [llength $antennas] antenna nets, [llength $new_antennas] of them new"
     remove_fillers
     foreach {net rule} $kept_rules {
         $net setNonDefaultRule NULL
@@ -547,6 +582,7 @@ puts $handle [format "%-36s %8d" "cells removed" $removed]
 puts $handle [format "%-36s %8d" "nets rerouted" [llength $rerouted]]
 puts $handle [format "%-36s %8d" "nets with detours over 50 um" [llength $detours]]
 puts $handle [format "%-36s %8d" "trunk nets routed again" [llength $trunks_rerouted]]
+puts $handle [format "%-36s %8d" "nets routed again for pin access" [llength $access_rerouted]]
 puts $handle [format "%-36s %8d" "antenna rounds" $round]
 puts $handle [format "%-36s %8d" "antenna diodes" $diodes]
 puts $handle ""

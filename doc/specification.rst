@@ -521,6 +521,14 @@ in the same way, up to its clock's mean. A register that misses setup at the clo
 where the room left by the paths that it launches, its clock's latest sink and the top of the planned band holds the
 leaf buffer, and never past that room.
 
+The routed trunk departs from the placement estimate branch by branch, while the sinks below one gate stay within
+about 0.1 ns of each other. The ECO stage on the routed block therefore trims clk_core on its extracted parasitics
+(``flow/clock_trim.tcl``): a clock delay cell, ``clkbuf_1`` to ``clkdlybuf4s50_1``, goes in front of each gate whose
+sinks come early, so that every sink lies within 0.55 ns below the latest sink of the block and each region's mean
+reaches 3.05 ns, 0.10 ns above the lower edge of the planned band. No gate's latest sink may pass the latest sink of
+the block. A gate is only ever delayed, so the trims move regions toward the planned mean and pad none to the latest
+region.
+
 Insertion delay is the latest clock arrival at a register or macro clock pin at ss_100C_1v60 with the 5% late derate
 on cells and wires, counted from the clock pin with the ``clkbuf_8`` driver that the constraints give it. Skew is the
 latest minus the earliest such arrival over the sinks of one clock, both with the late derate, for every gate open

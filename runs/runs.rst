@@ -65,6 +65,15 @@ r24    dbcaded   release run: clean     +0.218     0.0         met (every corner
                  checkout to final
                  database, views and
                  whole sign-off run
+r25    d56fd67   global route stage,    -2.853     -7.5        not read             left      none   not read
+                 electrical repair
+                 after setup repair
+r26    9d1bd8a   ECO stage on r24's     +0.236     not read    +0.014 (ff)          none      none   not read
+                 routed block, clock
+                 trims, lost in route
+r27    9d1bd8a   ECO stage after the    not read   not read    not read             left      0      not read
+                 route stage's 10%
+                 antenna rounds, lost
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -126,3 +135,8 @@ route stage's.
 
 Run r24 is the release run of version 1.0: ``make signoff`` from a clean checkout of commit ``dbcaded`` with an empty
 home folder (``runs/r24_release_run.rst``). Its columns are read as r23's.
+
+Runs r25 to r27 started from run r24's stage databases and did not reach sign-off
+(``runs/r25_trims_and_antenna_rounds.rst``). Run r25's figures are the global route stage's after its new electrical
+repair. Run r26's are the trim step's on extracted parasitics, before its route. Run r27's DRC column is the route
+stage's marker count.

@@ -216,7 +216,9 @@ committed count leaves the stall unchanged, because the stall compares the count
 4. A link region's idle hold without a reset differs only between the assertion of the core reset and the next core
 edge, while the flops behind that gate are held in reset. A bank stage that repeats its request while an access is
 pending rewrites or rereads the same word, inside the gate's four-cycle close, so neither the records nor the gate
-enable change. Without its FIFO term, the FLUSH idle count runs on only in the cycle between the empty flag falling
+enable change. Inverting the reset flag of the registers region stops its clock while the reset holds and keeps it
+running afterwards, so it costs idle power and changes no output that the bench reads once the resets have had an
+edge. Without its FIFO term, the FLUSH idle count runs on only in the cycle between the empty flag falling
 and the pop, which lies within the one-cycle spread of the pointer synchronizer. The Gray-step check on the link
 FIFO's write pointer acts only under metastability, which RTL simulation does not model, so the directed run
 ``tests/run_bench.sh gray_step`` forces the synchronized pointer of link 2 two, three, five and sixteen steps ahead

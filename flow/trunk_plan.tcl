@@ -23,7 +23,9 @@ set trunk_skew       0.70
 #   tap, beside clk0). The engine's clones take the engine taps and the row
 #   taps under the banks, where the merger buffers lie. The always-on region
 #   holds every clk_core sink that no gate drives; its gates have the enable
-#   tied high and take the nearest tap.
+#   tied high and take the nearest tap. The registers region holds the
+#   control registers and event counters, which change only on a register
+#   write or a counted event.
 set trunk_regions {
     link0     {g_link_gate[0].u_gate.u_cell}   pipe_row
     link1     {g_link_gate[1].u_gate.u_cell}   pipe_row
@@ -36,5 +38,6 @@ set trunk_regions {
     engine    {u_engine_gate.u_cell}           engine_row
     member    {u_member_gate.u_cell}           member
     walk      {u_walk_gate.u_cell}             walk
+    registers {u_regs.u_register_gate.u_cell}  nearest
     always_on {}                               nearest
 }

@@ -384,6 +384,7 @@ module boerne_hpu
     ) u_regs (
         .clk             (clk_core),
         .rst_n           (core_reset_n),
+        .test_mode       (test_mode),
         .register_access (register_access),
         .access_write    (access_write),
         .register_index  (access_address[4:0]),

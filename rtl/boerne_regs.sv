@@ -8,6 +8,7 @@ module boerne_regs #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     input  logic        register_access,
     input  logic        access_write,
@@ -72,14 +73,44 @@ module boerne_regs #(
     logic [31:0]      multi_count;
     logic [31:0]      threshold_count;
     logic [7:0][15:0] column_errors;
+    logic             reset_clock;
+    logic             register_enable;
+    logic             register_clk;
 
     assign write = register_access & access_write;
     assign clear = write & (register_index == CTRL) & access_wdata[2];
 
     // ------------------------------------------------------------------------
+    // Register clock
+    // ------------------------------------------------------------------------
+    // The configuration registers and the counters change only on a register
+    // write, on the pulse that follows a flush command, or on a counted event,
+    // so their clock stops while the block is idle. The clock also runs while
+    // the reset holds, because a simulator applies the reset of a register
+    // only on an edge of its clock or reset, and the reset may be low from
+    // the start.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_clock <= 1'b1;
+        end else begin
+            reset_clock <= 1'b0;
+        end
+    end
+
+    assign register_enable = reset_clock | write | flush_command | hit_in_q | cluster_out_q | hit_lost_q
+                           | multi_match_q | (|threshold_drops) | (|column_error_q);
+
+    boerne_clock_gate u_register_gate (
+        .clk       (clk),
+        .enable    (register_enable),
+        .test_mode (test_mode),
+        .gated_clk (register_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Configuration
     // ------------------------------------------------------------------------
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge register_clk or negedge rst_n) begin
         if (!rst_n) begin
             members_enable  <= 1'b0;
             flush_command   <= 1'b0;
@@ -142,7 +173,7 @@ module boerne_regs #(
     // ------------------------------------------------------------------------
     // Counters
     // ------------------------------------------------------------------------
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge register_clk or negedge rst_n) begin
         if (!rst_n) begin
             hit_count       <= '0;
             cluster_count   <= '0;
@@ -165,7 +196,7 @@ module boerne_regs #(
     end
 
     for (genvar k = 0; k < 8; k++) begin : g_column_errors
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge register_clk or negedge rst_n) begin
             if (!rst_n) begin
                 column_errors[k] <= '0;
             end else if (clear) begin

@@ -74,6 +74,10 @@ r26    9d1bd8a   ECO stage on r24's     +0.236     not read    +0.014 (ff)      
 r27    9d1bd8a   ECO stage after the    not read   not read    not read             left      0      not read
                  route stage's 10%
                  antenna rounds, lost
+r28    779d058   clean rebuild,         -0.168     -0.7        +0.100 (func/shift)  left      none   not read
+                 stopped in the route
+                 stage's antenna
+                 rounds
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -140,3 +144,8 @@ Runs r25 to r27 started from run r24's stage databases and did not reach sign-of
 (``runs/r25_trims_and_antenna_rounds.rst``). Run r25's figures are the global route stage's after its new electrical
 repair. Run r26's are the trim step's on extracted parasitics, before its route. Run r27's DRC column is the route
 stage's marker count.
+
+Run r28 rebuilt commit ``779d058`` from a clean checkout on a new machine and was stopped in the route stage
+(``runs/r28_clean_rebuild_idle_power.rst``). Its figures are the global route stage's after all its repairs, at
+ss_100C_1v60, equal to run r24's; its hold column gives the stage's func and shift hold after repair. The same
+record gives idle power on its clock tree database and run r29, which builds the registers region.

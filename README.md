@@ -52,6 +52,17 @@ cause, and the release notes (`doc/release_notes.rst`) with its best figure. A w
 4 h 18 min (the flow 3 h 25 min, of it 92 min in the route stage). The integration notes (`doc/integration.rst`)
 give the top-level owner the pins, clocks, budgets, grid and open misses.
 
+Since run r24, the ECO stage on the routed block trims clk_core on extracted parasitics and takes the last slew and
+capacitance misses, and the route stage's antenna rounds all keep a 10% margin. Runs r26 and r27 tried these on
+r24's databases (`runs/r25_trims_and_antenna_rounds.rst`): the trims took clk_core skew from 1.066 to 0.575 ns on the
+trim step's own timing, and the route stage ended with no antenna net, but neither run reached sign-off. The
+control registers and event counters now sit behind a gate of their own (commit `124029f`), because at run r28's
+clock tree stage idle power reads 18.52%, and always-on registers and their leaves take 5.4 of the 12.06 idle mW
+(`runs/r28_clean_rebuild_idle_power.rst`). That change has passed the bench, coverage and mutants; its clock tree
+stage, idle power and gate-level runs are not yet run. No whole `make signoff` has run since r24: run r28 repeated
+r24's global route figures exactly from a clean checkout but was stopped in the route stage, on a machine that ran
+each stage about 2.3 times slower. The figures of the table above are therefore still run r24's.
+
 Known weaknesses of the bench, with the mutant survivors they leave, are listed in the Boerne-HPU Design Review,
 section 3 (`doc/design_review.rst`).
 

@@ -79,9 +79,8 @@ holds while the core reset holds. The first version without that flag failed 11 
 gated registers took no reset in simulation where the reset is low from the start. With the flag, sign-off's
 ``design``, ``bench``, ``coverage`` and ``mutants`` checks pass on it (27 of 30 and 18 of 20 mutants caught). The
 flag itself is a new survivor: inverted, it stops the clock during the reset and keeps it running afterwards, which
-costs power and changes no output that the bench reads. Sign-off's ``gatesim`` reported the trial's synthesis
-netlist missing when it was started beside the trial, and it was not run again, so the gate-level runs are not run
-on this change.
+costs power and changes no output that the bench reads. Sign-off's ``gatesim`` passed 12 of its 13 items on the
+trial's synthesis netlist; the last item needs the final database, which the trial does not build.
 
 The change is estimated to take about 1.4 mW from the idle window (364 flops and their share of the always-on
 leaves), which alone would leave about 16% at the tree stage. Run r29, which builds it to the clock tree stage, had

@@ -83,6 +83,30 @@ costs power and changes no output that the bench reads. Sign-off's ``gatesim`` p
 trial's synthesis netlist; the last item needs the final database, which the trial does not build.
 
 The change is estimated to take about 1.4 mW from the idle window (364 flops and their share of the always-on
-leaves), which alone would leave about 16% at the tree stage. Run r29, which builds it to the clock tree stage, had
-not reached that stage when this record was written, so neither its clock report nor its idle power was read. The
-link threshold copies and the bridge's data registers are the next candidates.
+leaves), which alone would leave about 16% at the tree stage. Run r29 built commit ``124029f`` from a clean
+checkout to the clock tree stage (tree 516 s, its repair 359 s). The tree stage built 287 clk_core gates over the 12
+planned gates and the ungated sinks. ``scripts/clock_report.tcl`` on both tree databases gave the figures below,
+on placement parasitics.
+
+=====================================  ======================  ======================
+Figure, ss_100C_1v60                   r28 (``779d058``)       r29 (``124029f``)
+=====================================  ======================  ======================
+clk_core insertion, skew               3.461 ns, 0.683 ns      3.417 ns, 0.568 ns
+clk_core region means                  3.109 to 3.262 ns, all  3.051 to 3.220 ns, all
+                                       in the band             in the band
+registers region mean                  none                    3.051 ns
+clk_col insertion                      3.115 ns (missed)       3.183 ns (missed)
+clk_col skew                           0.554 ns                0.680 ns (missed)
+=====================================  ======================  ======================
+
+::
+
+    FIGURE clk_core_registers_mean_ns               3.051  within 3.20+-0.25 pass
+    FIGURE clk_col_insertion_ns                     3.183  max    3.00       FAIL
+    FIGURE clk_col_skew_ns                          0.680  max    0.60       FAIL
+
+The new region meets every clk_core target. clk_col does not pass through the new gate; its skew moved with the new
+placement. Run r24, whose tree stage equals r28's, read 0.565 ns on its routed block. Its tree
+stage figure is watched in the next run. Idle power was not measured on r29's database, because the gate-level
+activity build and runs take about an hour on this machine and did not fit in the time left. The link threshold
+copies and the bridge's data registers are the next candidates if the measured saving falls short.

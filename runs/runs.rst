@@ -78,6 +78,9 @@ r28    779d058   clean rebuild,         -0.168     -0.7        +0.100 (func/shif
                  stopped in the route
                  stage's antenna
                  rounds
+r29    124029f   clock tree stage's     -0.157     -1.4        +0.060 / +0.050      none      none   not read
+                 repair, registers
+                 region
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -148,4 +151,5 @@ stage's marker count.
 Run r28 rebuilt commit ``779d058`` from a clean checkout on a new machine and was stopped in the route stage
 (``runs/r28_clean_rebuild_idle_power.rst``). Its figures are the global route stage's after all its repairs, at
 ss_100C_1v60, equal to run r24's; its hold column gives the stage's func and shift hold after repair. The same
-record gives idle power on its clock tree database and run r29, which builds the registers region.
+record gives idle power on its clock tree database and run r29, which built the registers region to the clock tree
+stage; r29's figures are the tree stage's after repair, on placement parasitics.

@@ -59,7 +59,8 @@ trim step's own timing, and the route stage ended with no antenna net, but neith
 control registers and event counters now sit behind a gate of their own (commit `124029f`), because at run r28's
 clock tree stage idle power reads 18.52%, and always-on registers and their leaves take 5.4 of the 12.06 idle mW
 (`runs/r28_clean_rebuild_idle_power.rst`). That change has passed the bench, coverage, mutants and the gate-level runs on
-its synthesis netlist; its clock tree stage and idle power are not yet measured. No whole `make signoff` has run since r24: run r28 repeated
+its synthesis netlist, and at its clock tree stage (run r29) every clk_core target is met, while clk_col reads
+3.183 ns and 0.680 ns against 3.0 and 0.6 ns on placement parasitics; its idle power is not yet measured. No whole `make signoff` has run since r24: run r28 repeated
 r24's global route figures exactly from a clean checkout but was stopped in the route stage, on a machine that ran
 each stage about 2.3 times slower. The figures of the table above are therefore still run r24's.
 

@@ -516,7 +516,8 @@ level.
 The trunk is balanced by sizing alone. From the pin down, each trunk cell takes the drive that brings the mean
 arrival at the leaf inputs below it nearest the median of its clock's cells at that level, with its output edge kept
 within 0.30 ns. Each clock gate is then sized in the same way, and each leaf by the mean arrival at its sinks against
-the median over all sinks of its clock. The trunk plan, with each region's gate and planned mean latency, is the
+the median over all sinks of its clock. A leaf below a gate with its enable tied high clocks in every cycle, idle or
+not, so it takes the smallest size whose mean arrival lies within 0.10 ns of that of its best size. The trunk plan, with each region's gate and planned mean latency, is the
 file ``flow/trunk_plan.tcl``, which the flow and the clock report read. After the tree, a clk_core leaf whose earliest
 register lies below the planned band gets one more buffer and delay cells toward the planned mean, as far as its
 latest register stays inside the band. A port register earlier than its clock's mean by more than 0.2 ns gets delay

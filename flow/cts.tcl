@@ -747,8 +747,10 @@ proc clock_input {inst} {
 # cells: dict of cell -> pins whose mean arrival judges it. A cell's own
 # delay to those pins is measured at each size with every cell of the level
 # at that size, and added to its input's arrival with the level as it was,
-# because cells that share a driver load it alike in each trial.
-proc size_level {name cells sizes {slew_limit 0.30}} {
+# because cells that share a driver load it alike in each trial. A cell in
+# the list economical takes the smallest size whose arrival lies within
+# tolerance (ns) of the best size's, rather than the best size itself.
+proc size_level {name cells sizes {slew_limit 0.30} {economical {}} {tolerance 0.0}} {
     set measured {}
     set original {}
     dict for {cell pins} $cells {
@@ -786,6 +788,7 @@ proc size_level {name cells sizes {slew_limit 0.30}} {
         }
     }
     set counts {}
+    set economical_moves 0
     dict for {cell pins} $cells {
         set clock [clock_of $cell]
         set best [lindex $sizes end]
@@ -798,12 +801,29 @@ proc size_level {name cells sizes {slew_limit 0.30}} {
                 set best_error $error
             }
         }
+        if {$cell in $economical} {
+            foreach size $sizes {
+                lassign [dict get $measured $cell $size] own slew
+                set error [expr {abs([dict get $base $cell] + $own - $target($clock))}]
+                if {$slew <= $slew_limit && $error <= $best_error + $tolerance} {
+                    if {$size ne $best} {
+                        incr economical_moves
+                    }
+                    set best $size
+                    break
+                }
+            }
+        }
         $cell swapMaster [[ord::get_db] findMaster $best]
         dict incr counts [string map [list ${::cell_prefix}__ ""] $best]
     }
     estimate_parasitics -placement
     set summary [join [lmap clock [array names target] {format "%s %.3f ns" $clock $target($clock)}] ", "]
     puts "balance: $name, median $summary, sizes $counts"
+    if {[llength $economical]} {
+        puts [format "balance: %s, %d of %d cells within %.3f ns of their best size took a smaller one" \
+            $name $economical_moves [llength $economical] $tolerance]
+    }
 }
 
 # An engine cell of the upper levels against the median of the other cells
@@ -929,7 +949,18 @@ foreach leaf $leaf_cells {
     }
     dict set leaves $leaf $sinks
 }
-size_level leaves $leaves [lmap size {1 2 4 8 16} {format %s__clkbuf_%s $cell_prefix $size}] 0.18
+# The leaves below the gates with tied enables clock in every cycle, the
+# idle ones too, and a clkbuf_16 takes about twice the internal energy of a
+# clkbuf_8 for each edge at these loads. On run r28's clock tree they were
+# all clkbuf_16 and drew 2.19 mW of the idle window. Each of them takes the
+# smallest size that balances within 0.10 ns of its best size.
+set always_on_leaves [lmap leaf $leaf_cells {
+    if {![string match "always_on_clock_leaf_*" [$leaf getName]] &&
+        ![string match "column_open_leaf_*" [$leaf getName]]} continue
+    set leaf
+}]
+size_level leaves $leaves [lmap size {1 2 4 8 16} {format %s__clkbuf_%s $cell_prefix $size}] 0.18 \
+    $always_on_leaves 0.10
 
 detailed_placement
 foreach cell $trunk_cells {

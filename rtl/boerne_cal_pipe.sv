@@ -74,10 +74,13 @@ module boerne_cal_pipe
     // ------------------------------------------------------------------------
     // Each pipe keeps its own copy of the threshold register, because the
     // register file sits up to half the strip away. Synthesis keeps the
-    // copies apart (flops named *_local).
+    // copies apart (flops named *_local). The copy is on the link region's
+    // clock, so it idles with the region: every edge that loads stage 2
+    // loads the copy too, and the stage 2 compare sees the value that a
+    // free-running copy would hold.
     logic [TOT_WIDTH-1:0] threshold_local;
 
-    always_ff @(posedge clk_always or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             threshold_local <= '0;
         end else begin

@@ -467,14 +467,18 @@ member store    clk_core  1            macro and its port registers      engine 
 walk curve      clk_core  1            macro and its port registers      engine enable
 registers       clk_core  1            control registers and event       a register write, the flush command
                                        counters                          pulse, a counted event, or the core reset
+access          clk_core  1            AHB bridge access registers,      an access starting or under way, or the
+                                       response word and memory answer   AHB side not yet seen down after a core
+                                                                         reset
 FIFO word       clk_col   16 per link  one FIFO word                     write select of that word
 capture         clk_col   1 per link   capture register                  ``link_valid`` and not ``link_stall``
 ==============  ========  ===========  ================================  ==========================================
 
 The always-on part of clk_core holds the trunk, the FIFO read sides with their synchronizers, pointers, empty flags
-and read data path, the credit counters, the catch-up flags, the wake logic, the AHB bridge and the registers of the
-counted events. clk_ahb is not gated. The registers region keeps its clock running while the core reset holds,
-because a simulator resets a register only on an edge of its clock or reset.
+and read data path, the credit counters, the catch-up flags, the wake logic, the AHB bridge's synchronizers and
+access state, and the registers of the counted events. clk_ahb is not gated. The registers region keeps its clock
+running while the core reset holds, and the access region until the AHB side has been seen down after it, because a
+simulator resets a register only on an edge of its clock or reset.
 
 A link enable is an unregistered OR of always-on flops, timed against the early clock of its gate within one cycle.
 The wake-up is counted from the clk_col edge that writes a word into an empty FIFO to the first core edge that the

@@ -25,7 +25,9 @@ set trunk_skew       0.70
 #   holds every clk_core sink that no gate drives; its gates have the enable
 #   tied high and take the nearest tap. The registers region holds the
 #   control registers and event counters, which change only on a register
-#   write or a counted event.
+#   write or a counted event. The access region holds the bridge's access
+#   registers, its response word and the memory answer, which change only
+#   while an AHB access starts or is under way.
 set trunk_regions {
     link0     {g_link_gate[0].u_gate.u_cell}   pipe_row
     link1     {g_link_gate[1].u_gate.u_cell}   pipe_row
@@ -39,5 +41,6 @@ set trunk_regions {
     member    {u_member_gate.u_cell}           member
     walk      {u_walk_gate.u_cell}             walk
     registers {u_regs.u_register_gate.u_cell}  nearest
+    access    {u_ahb_bridge.u_access_gate.u_cell} nearest
     always_on {}                               nearest
 }

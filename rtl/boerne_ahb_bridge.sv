@@ -6,6 +6,7 @@
 module boerne_ahb_bridge (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        ahb_ready,
     output logic        core_up,
 
@@ -25,7 +26,8 @@ module boerne_ahb_bridge (
 
     output logic        memory_request,
     input  logic        memory_done,
-    input  logic [31:0] memory_rdata
+    input  logic [31:0] memory_rdata,
+    output logic        access_clk
 );
 
     typedef enum logic [1:0] {
@@ -83,6 +85,25 @@ module boerne_ahb_bridge (
     assign start = (state == IDLE) & core_up & ahb_ready & (request_seen != request_taken);
 
     // ------------------------------------------------------------------------
+    // Access clock
+    // ------------------------------------------------------------------------
+    // The access registers, the response word and the memory answer change
+    // only when an access starts or while it is under way, so their clock
+    // stops between accesses. It also runs until the AHB side has been seen
+    // down after a core reset, because a simulator applies the reset of a
+    // register only on an edge of its clock or reset.
+    logic access_enable;
+
+    assign access_enable = start | (state != IDLE) | ~core_up;
+
+    boerne_clock_gate u_access_gate (
+        .clk       (clk),
+        .enable    (access_enable),
+        .test_mode (test_mode),
+        .gated_clk (access_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Dispatch
     // ------------------------------------------------------------------------
     assign register_target = access_address[13];
@@ -92,23 +113,29 @@ module boerne_ahb_bridge (
     // ------------------------------------------------------------------------
     // Access state
     // ------------------------------------------------------------------------
+    always_ff @(posedge access_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            access_address <= '0;
+            access_write   <= 1'b0;
+            access_wdata   <= '0;
+        end else if (start) begin
+            access_address <= request_address;
+            access_write   <= request_write;
+            access_wdata   <= request_wdata;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state              <= IDLE;
             request_taken      <= 1'b0;
             acknowledge_toggle <= 1'b0;
-            access_address     <= '0;
-            access_write       <= 1'b0;
-            access_wdata       <= '0;
         end else begin
             case (state)
                 IDLE: begin
                     if (start) begin
-                        state          <= ISSUE;
-                        request_taken  <= request_seen;
-                        access_address <= request_address;
-                        access_write   <= request_write;
-                        access_wdata   <= request_wdata;
+                        state         <= ISSUE;
+                        request_taken <= request_seen;
                     end
                 end
 
@@ -143,7 +170,7 @@ module boerne_ahb_bridge (
     // ------------------------------------------------------------------------
     // No reset here, because the AHB side may be taking the word while a core
     // reset begins.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge access_clk) begin
         if (state == ISSUE && register_target) begin
             response_rdata <= register_rdata;
         end else if (state == WAIT && memory_done) begin

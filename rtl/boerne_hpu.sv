@@ -101,6 +101,7 @@ module boerne_hpu
     logic                             memory_request;
     logic                             memory_done;
     logic [31:0]                      memory_rdata;
+    logic                             access_clk;
 
     logic                             members_enable;
     logic                             flush_command;
@@ -361,6 +362,7 @@ module boerne_hpu
     boerne_ahb_bridge u_ahb_bridge (
         .clk                (clk_core),
         .rst_n              (core_reset_n),
+        .test_mode          (test_mode),
         .ahb_ready          (ahb_ready),
         .core_up            (core_up),
         .request_toggle     (request_toggle),
@@ -376,7 +378,8 @@ module boerne_hpu
         .register_rdata     (register_rdata),
         .memory_request     (memory_request),
         .memory_done        (memory_done),
-        .memory_rdata       (memory_rdata)
+        .memory_rdata       (memory_rdata),
+        .access_clk         (access_clk)
     );
 
     boerne_regs #(
@@ -414,6 +417,7 @@ module boerne_hpu
     boerne_mem_bus u_mem_bus (
         .clk            (clk_core),
         .rst_n          (core_reset_n),
+        .access_clk     (access_clk),
         .bank_clk       (link_clk),
         .member_clk     (member_clk),
         .walk_clk       (walk_clk),

@@ -6,6 +6,7 @@
 module boerne_mem_bus (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              access_clk,
     input  logic [7:0]        bank_clk,
     input  logic              member_clk,
     input  logic              walk_clk,
@@ -99,12 +100,20 @@ module boerne_mem_bus (
         finish_rdata = finish_rdata | {24'd0, walk_rdata & {8{walk_finish}}};
     end
 
+    // The answer word is on the bridge's access clock, which runs while an
+    // access is under way, and is read only together with memory_done.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            memory_done  <= 1'b0;
+            memory_done <= 1'b0;
+        end else begin
+            memory_done <= (|bank_finish) | member_finish | walk_finish;
+        end
+    end
+
+    always_ff @(posedge access_clk or negedge rst_n) begin
+        if (!rst_n) begin
             memory_rdata <= '0;
         end else begin
-            memory_done  <= (|bank_finish) | member_finish | walk_finish;
             memory_rdata <= finish_rdata;
         end
     end

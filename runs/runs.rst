@@ -78,9 +78,19 @@ r28    779d058   clean rebuild,         -0.168     -0.7        +0.100 (func/shif
                  stopped in the route
                  stage's antenna
                  rounds
-r29    124029f   clock tree stage's     -0.157     -1.4        +0.060 / +0.050      none      none   not read
-                 repair, registers
-                 region
+r29    124029f   global route stage,    -1.907     -24.2       +0.100 (func/shift)  left      none   not read
+                 registers region,
+                 route stage not
+                 ended
+r30    trial     clock tree stage's     -0.606     -16.8       +0.046 / +0.050      none      none   not read
+                 repair, threshold
+                 copies, leaves at
+                 0.03 ns
+r31    trial     r30's tree stage       -0.606     -16.8       +0.046 / +0.050      none      none   not read
+                 again, leaves at
+                 0.10 ns
+r32    b7b3d84   clock tree stage's     -0.398     -3.4        +0.054 / +0.050      none      none   not read
+                 repair, access region
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -152,4 +162,10 @@ Run r28 rebuilt commit ``779d058`` from a clean checkout on a new machine and wa
 (``runs/r28_clean_rebuild_idle_power.rst``). Its figures are the global route stage's after all its repairs, at
 ss_100C_1v60, equal to run r24's; its hold column gives the stage's func and shift hold after repair. The same
 record gives idle power on its clock tree database and run r29, which built the registers region to the clock tree
-stage; r29's figures are the tree stage's after repair, on placement parasitics.
+stage.
+
+Runs r29 to r32 measured idle power and the clock trunk on clock tree databases
+(``runs/r29_r32_idle_power.rst``). Run r29 went on into the route stage; its figures are the global route stage's
+after all its repairs, read as r28's. Runs r30 and r31 were trials in clones whose files were committed as
+``5831be1`` with r31's leaf tolerance, and run r32 built commit ``b7b3d84`` from an empty build folder. Their
+figures are the tree stage's after repair, on placement parasitics.

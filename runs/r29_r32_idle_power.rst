@@ -120,9 +120,9 @@ the merger's head compare and selection, and then crosses two long wires to the 
 ``buf_16`` and ``clkbuf_16`` cells and each taking about 2.2 ns, before the engine's match logic and
 ``engine_hit[27]``. The same endpoints decided setup on run r12. Runs r28 and r29 differ only in the registers
 region, and their setup at the end of the global route stage differs by 1.7 ns on these endpoints, so the placement
-of the merger and the engine, not the repair, decides this path. On the path's worst instance the selection's
-``o211ai_4`` stands at x = 5,499 um, while the merger's head register output leaves at x = 3,543 um and the hit
-register's input gate stands at x = 2,408 um. The legalized placements of runs r28, r29 and r32 all spread the
+of the merger and the engine, not the repair, decides this path. On that path the ``a21oi_4`` that drives the first long wire
+stands at x = 3,543 um, the ``o211ai_4`` between the two long wires at x = 5,499 um, and the ``nor4_4`` in front of
+the hit register at x = 2,408 um, so the path runs about 2 mm east and 3 mm back west. The legalized placements of runs r28, r29 and r32 all spread the
 merger's 3,465 cells from about x = 1,065 to 5,606 um, with the engine's hit register between 2,394 and 3,324 um, so
 the spread alone does not tell run r28, which closed, from run r29. Run r29 went on into the route stage and was
 still in its detailed route when these records were written.

@@ -82,9 +82,10 @@ Bits 47:42 of a word are ignored. A word whose column[5:3] differs from k is dro
 ``COLUMN_ERRORS[k]``. A word with a ToT below ``TOT_THRESHOLD`` is dropped and counted in ``THRESHOLD_COUNT``.
 Every other word enters the engine and is counted either in ``HIT_COUNT`` or in ``LOST_COUNT``.
 
-Hits of equal time on different links may reach the link ports with a spread of 5 ns at the default ``LATE``, the
-part of the lateness bound that the block's own latency leaves over (Boerne-HPU Block Specification, section 6.2).
-A word that arrives later than this, relative to a later word already taken on any link, can split its cluster.
+Hits of equal calibrated time on different links may reach the link ports with a spread of 5 ns at the default
+``LATE``, the part of the lateness bound that the block's own latency leaves over (Boerne-HPU Block Specification,
+section 6.2). A word that arrives later than this, relative to a later word already taken on any link, can split its
+cluster. A word within this spread does not split its cluster.
 
 
 4 Record Port
@@ -178,7 +179,7 @@ Address  Name             Access  Reset       Content
 0x800C   LATE             RW      96          [15:0] lateness bound, time LSBs
 0x8010   FLUSH            RW      3750        [14:0] idle core cycles before a flush, not 0
 0x8014   TOT_THRESHOLD    RW      0           [9:0] lowest ToT kept
-0x8018   CATCHUP          RW      32          [7:0] quiet core cycles that end a catch-up
+0x8018   CATCHUP          RW      32          [7:0] quiet core cycles that end a catch-up, 0 acts as 1
 0x801C   ID               RO      0xB0E50010  identification, below (value for 16 slots)
 0x8020   HIT_COUNT        RO      0           counter, section 8
 0x8024   CLUSTER_COUNT    RO      0           counter, section 8
@@ -262,8 +263,8 @@ Block Specification, section 10.
      - Record port
      - AHB-Lite port
    * - ``rst_core_n``
-     - ``link_stall`` rises within three clk_col edges and stays high until both domains are out of reset. Words are
-       lost as given below.
+     - ``link_stall`` rises within three clk_col edges and stays high until both domains are out of reset. Until
+       then it follows the FIFO as before, and words taken in those edges are lost. Words are lost as given below.
      - ``rec_valid`` is 0. Open clusters and records not yet taken are discarded.
      - From the second clk_ahb edge after ``rst_core_n`` falls (the third when the synchronizer is metastable),
        every transfer gets ERROR, one outstanding included. Registers and counters return to their reset values.
@@ -291,8 +292,11 @@ After a reset ends, each port returns in its own time. ``link_stall`` falls a fe
 the two domains leaves reset, and the first word presented at an edge with stall low is taken.
 
 After ``rst_core_n`` rises, every transfer gets ERROR until the core status has reached the AHB side. This takes
-three clk_core edges (two in the reset synchronizer and one for the status flag) and then two or three clk_ahb
-edges. The next transfer is performed normally. An AHB reset alone starts the slave with the core status up, so it
+five clk_core edges (two in the reset synchronizer, two in the synchronizer of the AHB side's up flag, which the core
+reset holds at 1, and one for the status flag), and at least three clk_core edges after the AHB side's up flag has
+fallen, which it does at the third clk_ahb edge after ``rst_core_n`` falls. The status then reaches the AHB side
+after two clk_ahb edges. Each synchronizer can take one edge more when metastable. The next transfer is performed
+normally. An AHB reset alone starts the slave with the core status up, so it
 causes no ERROR.
 
 After ``rst_ahb_n`` rises the slave takes transfers from the third rising ``clk_ahb`` edge (the fourth when the

@@ -281,6 +281,8 @@ Default of ``LATE``, rounded up                        150.0 ns     96
 
 The 3.2 LSBs (5 ns) left over at the default are the spread that the matrix may add between hits of equal time on
 different links. A matrix with a larger spread needs a larger ``LATE``, at the cost of slots that stay open longer.
+A difference of ``time_offset`` between neighbouring pixels adds to the lateness, so ``LATE`` must be raised by the
+largest such difference.
 
 6.3 Catch-Up Rule
 -----------------
@@ -459,10 +461,12 @@ link k          clk_core  1 per link   pipe, bank k and its port         the syn
                                        registers                         empty, or a valid pipe stage, or a credit
                                                                          outstanding, or an access to bank k
                                                                          pending, or ``LINK_FORCE_ON[k]``
-engine          clk_core  1            merger, engine, close pipe,       any link wake flag, a non-empty merger
-                                       record port                       buffer, an open slot, a busy close pipe,
-                                                                         a non-empty output FIFO, an access to an
-                                                                         engine memory pending, ``ENGINE_FORCE_ON``
+engine          clk_core  1            merger, engine, close pipe,       any link region's enable
+                                       record port                       (``LINK_FORCE_ON`` included), a non-empty
+                                                                         merger buffer, an open slot, a busy close
+                                                                         pipe, a non-empty output FIFO, an access
+                                                                         to an engine memory pending,
+                                                                         ``ENGINE_FORCE_ON``
 member store    clk_core  1            macro and its port registers      engine enable
 walk curve      clk_core  1            macro and its port registers      engine enable
 registers       clk_core  1            control registers and event       a register write, the flush command

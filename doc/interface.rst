@@ -176,7 +176,7 @@ Address  Name             Access  Reset       Content
 0x8004   STATUS           RO      none        gate and slot status, below
 0x8008   WINDOW           RW      64          [15:0] join window, time LSBs
 0x800C   LATE             RW      96          [15:0] lateness bound, time LSBs
-0x8010   FLUSH            RW      3750        [14:0] idle core cycles before a flush, not 0
+0x8010   FLUSH            RW      3750        [14:0] idle core cycles before a flush
 0x8014   TOT_THRESHOLD    RW      0           [9:0] lowest ToT kept
 0x8018   CATCHUP          RW      32          [7:0] quiet core cycles that end a catch-up
 0x801C   ID               RO      0xB0E50010  identification, below (value for 16 slots)
@@ -221,8 +221,7 @@ Bits   Field             Content
 7:0    SLOTS             number of cluster slots of this build
 =====  ================  ==========================================================
 
-The unnamed bits of every register read 0. ``FLUSH`` must not be written with 0, and the outcome of that setting
-is not specified.
+The unnamed bits of every register read 0. A ``FLUSH`` of 0 acts as 1.
 
 
 8 Counters

@@ -335,7 +335,7 @@ the range cannot close new slots at once.
 An open slot starts closing when one of the following first holds:
 
 * the newest time is valid and earliest + ``WINDOW`` + ``LATE`` is earlier than the newest time,
-* the FLUSH idle count reaches ``FLUSH``,
+* the FLUSH idle count reaches or passes ``FLUSH``,
 * a flush command is written (``CTRL.FLUSH_CMD``).
 
 The sum in the first condition is taken mod 2^20 and compared in the rollover-aware order of section 3.1, so the
@@ -352,7 +352,8 @@ The FLUSH idle count counts core cycles in which no hit is anywhere in the block
 as seen by its read side, every pipe and transport register is empty, every merger buffer is empty and the engine
 input register is empty. Any hit anywhere holds the count at 0, so a stall from the record port never counts as idle
 time. When the count reaches ``FLUSH`` (default 3750 cycles, 50 us), every open slot is set closing and the count
-restarts from 0. The largest value, 32,767 cycles (437 us), stays below half the time range.
+restarts from 0. When ``FLUSH`` is written below the running count, the open slots are set closing in the next idle
+cycle. A ``FLUSH`` of 0 acts as 1. The largest value, 32,767 cycles (437 us), stays below half the time range.
 
 7.5 Full Slots
 --------------

@@ -533,8 +533,9 @@ module boerne_cluster_engine
     logic        flush_idle;
 
     assign engine_idle = block_idle & ~skid_valid & ~entry_valid & ~hit_valid & ~accumulate_valid;
+    // A count already past a lowered FLUSH flushes at the next idle cycle
     assign idle_next   = idle_count + 15'd1;
-    assign flush_idle  = engine_idle & (idle_next == flush_cycles);
+    assign flush_idle  = engine_idle & (idle_next >= flush_cycles);
     assign close_all   = flush_idle | flush_cmd;
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -95,7 +95,8 @@ A record transfers at a rising ``clk_core`` edge at which ``rec_valid`` and ``re
 ``rec_data`` keeps the last record presented, or 0 after a core reset. Only a core reset ends a record without a
 transfer. ``rec_ready`` may be held low for any time. The block then holds up to five records (four in its output
 FIFO and one on the port), the backpressure reaches the links as ``link_stall``, and no hit is lost while any slot
-can still close.
+can still close. Hits that follow hits held across a stall of more than half the time range are clustered as usual
+except in the case given in the Boerne-HPU Block Specification, section 7.3.
 
 Every cluster produces one summary record. When bit 5 of the summary is 1, exactly ceil(M / 2) member records
 follow it directly, with M the lower of the size (bits 11:6) and ``SEGMENT``. Records of different clusters may leave

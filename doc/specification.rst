@@ -324,10 +324,28 @@ is written to address s x ``SEGMENT`` + count while the count is below ``SEGMENT
 7.3 Newest Time
 ---------------
 
-The engine keeps the newest merged time in a register with a valid bit. Each hit loads it, at the latest in the
-cycle in which the hit enters the match stage, when the register is not valid or the hit is later. The valid bit is
-cleared when no slot is open and no hit is in the engine, so that a stale newest time after a pause longer than half
-the range cannot close new slots at once.
+The engine keeps the newest merged time in a register with a valid bit. A hit loads it, at the latest in the cycle
+in which the hit enters the match stage, in the following cases:
+
+* the register is not valid and the hit has just entered the entry register,
+* the hit is later than the newest time,
+* the hit lies 2^17 to 2^19 LSBs behind the newest time ((newest - hit) mod 2^20 in 2^17 to 2^19).
+
+A hit that far behind lies beyond the largest ``WINDOW`` + ``LATE`` (131,070 LSBs), so in legal traffic it can only
+follow a jump of more than half the range, as when hits held in the block by a long record-port stall are followed
+by new hits. It is taken as a time jump, which also sets every open slot closing (section 7.4).
+
+The valid bit is cleared when no slot is taken and no hit is in the engine, and when the newest time ages, at the
+second tick of the age epoch (section 7.4) after its last load. An aged newest time is not loaded again from a
+hit that was already held in the entry register, because that hit is older still, and the next hit to enter the
+register loads it. A stale newest time therefore does not close new slots at once after a pause or a stall longer
+than half the range, except in the case below.
+
+A jump is recognized only when the new hits lie less than 2^20 - 2^17 LSBs (1.434 ms) past the newest time. When
+three or more hits are held in the block by a record-port stall and the hits that follow them lie 1.434 to 1.638 ms
+later, those hits compare as slightly earlier than the newest time. Until the newest time ages, at most 32,768
+core cycles after the last held hit, their slots close at once, and they are lost while the held hits' clusters take
+every slot.
 
 7.4 Close Conditions
 --------------------
@@ -335,6 +353,8 @@ the range cannot close new slots at once.
 An open slot starts closing when one of the following first holds:
 
 * the newest time is valid and earliest + ``WINDOW`` + ``LATE`` is earlier than the newest time,
+* the second tick of the age epoch since the slot opened,
+* a time jump (section 7.3),
 * the FLUSH idle count reaches or passes ``FLUSH``,
 * a flush command is written (``CTRL.FLUSH_CMD``).
 
@@ -347,6 +367,26 @@ case.
 The closing flag then stays set until the slot is freed, and a closing slot matches no hit. Because the flag is
 held, a slot that waits behind a full output FIFO for longer than half the time range still closes, even though
 its close condition would no longer hold after the wrap.
+
+The age epoch ticks every 16,384 core cycles. Its counter runs on the engine clock, which runs whenever a slot is
+taken or a hit is in the engine. A slot is set closing by age 16,384 to 32,768 core cycles after it opened, whatever
+keeps the block busy and whether or not hits arrive. The bounds are derived below at the 75 MHz core clock.
+
+==========================================================  ===========  ==========
+Quantity                                                    Core cycles  Time LSBs
+==========================================================  ===========  ==========
+Half the time range                                         61,440       524,288
+Latest close by age                                         32,768       279,620
+Earliest close by age                                       16,384       139,810
+Largest ``WINDOW`` + ``LATE``                               15,360       131,070
+Left for the delay from a hit's time stamp to the engine    28,672       244,668
+==========================================================  ===========  ==========
+
+The earliest close by age comes after the largest ``WINDOW`` + ``LATE``, so no slot is aged out while a hit that
+belongs to it can still arrive. The latest close leaves 28,672 cycles (0.382 ms) to half the range. A slot whose
+hits reached the engine within 0.382 ms of their time stamps therefore closes before any arriving hit lies half a
+range past its earliest time. A slot opened by a hit that waited longer is closed by the time jump of the first
+later hit or by its age.
 
 The FLUSH idle count counts core cycles in which no hit is anywhere in the block. This means every link FIFO is empty
 as seen by its read side, every pipe and transport register is empty, every merger buffer is empty and the engine

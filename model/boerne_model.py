@@ -7,6 +7,7 @@ TIME_BITS  = 20
 TIME_RANGE = 1 << TIME_BITS
 TIME_MASK  = TIME_RANGE - 1
 TIME_HALF  = 1 << (TIME_BITS - 1)
+TIME_JUMP  = 1 << (TIME_BITS - 3)
 
 ENERGY_MAX = (1 << 20) - 1
 SIZE_MAX   = 63
@@ -237,8 +238,19 @@ class ClusterEngine:
     # newest time and closing
 
     def update_newest(self, hit):
+        """Load the newest time; returns True for a hit 2^17 to 2^19 behind it, which marks a time jump."""
         if self.newest is None or is_later(hit.time, self.newest):
             self.newest = hit.time
+            return False
+        if TIME_JUMP <= time_wrap(self.newest - hit.time) <= TIME_HALF:
+            self.newest = hit.time
+            return True
+        return False
+
+    def close_open(self, keep=None):
+        for index, slot in enumerate(self.slots):
+            if slot is not None and slot is not keep:
+                self.close(index)
 
     def close_by_time(self):
         """Close every slot whose earliest + WINDOW + LATE is earlier than the newest time (mod 2^20)."""
@@ -287,12 +299,14 @@ class ClusterEngine:
                 self.multi_count += 1
             slot.join(hit, self.segment)
             self.hit_count += 1
-            self.update_newest(hit)
+            if self.update_newest(hit):
+                self.close_open()
             self.close_by_time()
             return
         free = [i for i, s in enumerate(self.slots) if s is None]
         if not free:
-            self.update_newest(hit)
+            if self.update_newest(hit):
+                self.close_open()
             self.close_by_time()
             free = [i for i, s in enumerate(self.slots) if s is None]
             if not free:
@@ -302,7 +316,8 @@ class ClusterEngine:
         self.slots[free[0]] = slot
         slot.join(hit, self.segment)
         self.hit_count += 1
-        self.update_newest(hit)
+        if self.update_newest(hit):
+            self.close_open(keep=slot)
         self.close_by_time()
         opened = sum(1 for s in self.slots if s is not None)
         self.peak_open = max(self.peak_open, opened)

@@ -95,6 +95,7 @@ module boerne_cluster_engine
     hit_t        skid_hit;
     logic        accept;
     logic        entry_valid;
+    logic        entry_new;
     hit_t        entry;
     logic        entry_load;
     logic        hit_valid;
@@ -113,6 +114,7 @@ module boerne_cluster_engine
         if (!rst_n) begin
             skid_valid  <= 1'b0;
             entry_valid <= 1'b0;
+            entry_new   <= 1'b0;
             hit_valid   <= 1'b0;
             hit_waited  <= 1'b0;
         end else begin
@@ -125,6 +127,7 @@ module boerne_cluster_engine
             if (entry_load) begin
                 entry_valid <= skid_valid | accept;
             end
+            entry_new <= entry_load & (skid_valid | accept);
 
             if (hit_load) begin
                 hit_valid  <= entry_valid;
@@ -262,6 +265,8 @@ module boerne_cluster_engine
     logic [19:0]             newest;
     logic [19:0]             newest_limit;
     logic                    newest_valid;
+    logic                    newest_jump;
+    logic                    age_tick;
     logic                    close_all;
 
     // tests of the entry hit against the hit in the match stage
@@ -329,6 +334,7 @@ module boerne_cluster_engine
             .newest_limit          (newest_limit),
             .newest_valid          (newest_valid),
             .close_all             (close_all),
+            .age_tick              (age_tick),
             .pick                  (pick[s]),
             .release_slot          (release_slot[s]),
             .discard               (discard[s]),
@@ -503,15 +509,34 @@ module boerne_cluster_engine
     // choice. A hit cannot match a slot that its own time closes, so the
     // earlier closing flags change no join. The limit newest - WINDOW - LATE
     // is registered with it, so the close compares start from flops.
-    logic newest_load;
+    //
+    // A hit 2^17 to 2^19 LSBs behind the newest time lies beyond any
+    // WINDOW + LATE, so in legal traffic it can only follow a jump of more
+    // than half the range. It is loaded as the newest time, and every open
+    // slot is set closing, because all of them are stale.
+    //
+    // A newest time that ages out is not taken again from a hit that has
+    // sat in the entry register since, because that hit is older still.
+    logic [19:0] newest_gap;
+    logic        newest_behind;
+    logic        newest_load;
+    logic        newest_aged;
+    logic        newest_expire;
+    logic        engine_holds;
 
-    assign newest_load = entry_valid & (~newest_valid | time_earlier(newest, entry.time_stamp));
+    assign newest_gap    = newest - entry.time_stamp;
+    assign newest_behind = (~newest_gap[19] & (newest_gap[18] | newest_gap[17])) | (newest_gap == 20'h80000);
+    assign newest_load   = entry_valid & (newest_valid ? (|newest_gap[19:17]) : entry_new);
+    assign newest_expire = age_tick & newest_aged;
+    assign engine_holds  = entry_valid | hit_valid | (|(slot_open & ~release_slot));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             newest       <= '0;
             newest_limit <= '0;
             newest_valid <= 1'b0;
+            newest_aged  <= 1'b0;
+            newest_jump  <= 1'b0;
         end else begin
             if (newest_load) begin
                 newest       <= entry.time_stamp;
@@ -519,7 +544,34 @@ module boerne_cluster_engine
             end else begin
                 newest_limit <= newest + window_close;
             end
-            newest_valid <= entry_valid | hit_valid | (|(slot_open & ~release_slot));
+            newest_valid <= engine_holds & (newest_load | (newest_valid & ~newest_expire));
+            newest_jump  <= entry_valid & newest_valid & newest_behind;
+
+            if (newest_load) begin
+                newest_aged <= 1'b0;
+            end else if (age_tick) begin
+                newest_aged <= 1'b1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Age epoch
+    // ------------------------------------------------------------------------
+
+    // A tick every 2^14 cycles. An open slot is set closing, and the newest
+    // time stops being valid, at the second tick after it was opened or
+    // loaded. The count runs on the engine clock, which runs whenever a slot
+    // is open or a hit is in the engine.
+    logic [13:0] epoch_count;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            epoch_count <= '0;
+            age_tick    <= 1'b0;
+        end else begin
+            epoch_count <= epoch_count + 14'd1;
+            age_tick    <= (epoch_count == '1);
         end
     end
 
@@ -536,7 +588,7 @@ module boerne_cluster_engine
     // A count already past a lowered FLUSH flushes at the next idle cycle
     assign idle_next   = idle_count + 15'd1;
     assign flush_idle  = engine_idle & (idle_next >= flush_cycles);
-    assign close_all   = flush_idle | flush_cmd;
+    assign close_all   = flush_idle | flush_cmd | newest_jump;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -50,6 +50,7 @@ module boerne_engine_slot
     input  logic [19:0] newest_limit,
     input  logic        newest_valid,
     input  logic        close_all,
+    input  logic        age_tick,
     input  logic        pick,
     input  logic        release_slot,
     input  logic        discard,
@@ -205,15 +206,17 @@ module boerne_engine_slot
     // ------------------------------------------------------------------------
 
     logic        time_expired;
+    logic        aged;
     logic        close_now;
 
     // earliest + WINDOW + LATE is earlier than the newest time
     assign time_expired = newest_valid & time_earlier(earliest, newest_limit);
-    assign close_now    = open & (time_expired | close_all);
+    assign close_now    = open & (time_expired | close_all | (age_tick & aged));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             open    <= 1'b0;
+            aged    <= 1'b0;
             closing <= 1'b0;
             picked  <= 1'b0;
         end else begin
@@ -221,6 +224,13 @@ module boerne_engine_slot
                 open <= 1'b1;
             end else if (release_slot) begin
                 open <= 1'b0;
+            end
+
+            // second epoch tick after the slot opened
+            if (allocate) begin
+                aged <= 1'b0;
+            end else if (age_tick) begin
+                aged <= 1'b1;
             end
 
             if (release_slot) begin

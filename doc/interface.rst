@@ -96,7 +96,8 @@ A record transfers at a rising ``clk_core`` edge at which ``rec_valid`` and ``re
 ``rec_data`` keeps the last record presented, or 0 after a core reset. Only a core reset ends a record without a
 transfer. ``rec_ready`` may be held low for any time. The block then holds up to five records (four in its output
 FIFO and one on the port), the backpressure reaches the links as ``link_stall``, and no hit is lost while any slot
-can still close.
+can still close. Hits that follow hits held across a stall of more than half the time range are clustered as usual
+except in the case given in the Boerne-HPU Block Specification, section 7.3.
 
 Every cluster produces one summary record. When bit 5 of the summary is 1, exactly ceil(M / 2) member records
 follow it directly, with M the lower of the size (bits 11:6) and ``SEGMENT``. Records of different clusters may leave
@@ -177,7 +178,7 @@ Address  Name             Access  Reset       Content
 0x8004   STATUS           RO      none        gate and slot status, below
 0x8008   WINDOW           RW      64          [15:0] join window, time LSBs
 0x800C   LATE             RW      96          [15:0] lateness bound, time LSBs
-0x8010   FLUSH            RW      3750        [14:0] idle core cycles before a flush, not 0
+0x8010   FLUSH            RW      3750        [14:0] idle core cycles before a flush
 0x8014   TOT_THRESHOLD    RW      0           [9:0] lowest ToT kept
 0x8018   CATCHUP          RW      32          [7:0] quiet core cycles that end a catch-up, 0 acts as 1
 0x801C   ID               RO      0xB0E50010  identification, below (value for 16 slots)
@@ -222,8 +223,7 @@ Bits   Field             Content
 7:0    SLOTS             number of cluster slots of this build
 =====  ================  ==========================================================
 
-The unnamed bits of every register read 0. ``FLUSH`` must not be written with 0, and the outcome of that setting
-is not specified.
+The unnamed bits of every register read 0. A ``FLUSH`` of 0 acts as 1.
 
 
 8 Counters

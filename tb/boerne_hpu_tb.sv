@@ -968,6 +968,44 @@ module boerne_hpu_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Held stretches and the record latency of a register write
+    // ------------------------------------------------------------------------
+
+    localparam logic [7:0] ACTION_QUIET       = 8'h20;
+    localparam logic [7:0] ACTION_TIMED_WRITE = 8'h21;
+
+    localparam logic [7:0] TIMED_REFERENCE = 8'h00;
+    localparam logic [7:0] TIMED_BOUND     = 8'h01;
+
+    localparam int TIMED_LIMIT = 2000;
+
+    int timed_reference = -1;
+
+    // Counts the core cycles from the end of the write to the first record
+    // presented. The reference write measures the close path, and a bound
+    // write may exceed that latency by no more than the slack.
+    task automatic timed_write(input logic [15:0] address, input logic [31:0] data, input logic [7:0] kind,
+                               input int slack);
+        int cycles;
+        int limit;
+        if (kind == TIMED_BOUND && timed_reference < 0) fail("timed write without a reference");
+        if (rec_valid) fail("record presented before a timed write");
+        limit = kind == TIMED_BOUND ? timed_reference + slack : TIMED_LIMIT;
+        ahb_write(address, data);
+        cycles = 0;
+        forever begin
+            @(core_sample);
+            if (rec_valid) break;
+            cycles++;
+            if (cycles > limit)
+                fail($sformatf("no record within %0d core cycles of the write of %0d to %04x", limit, data,
+                               address));
+        end
+        if (kind == TIMED_REFERENCE) timed_reference = cycles;
+        $display("INFO record %0d core cycles after the write of %0d to %04x", cycles, data, address);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Actions
     // ------------------------------------------------------------------------
 
@@ -991,6 +1029,8 @@ module boerne_hpu_tb;
             due += epoch_offset;
             while (col_cycle < due) @(posedge clk_col);
             case (op)
+                ACTION_QUIET: last_activity = $realtime + data;
+                ACTION_TIMED_WRITE: timed_write(address, data, argument, mask);
                 ACTION_WRITE: ahb_write(address, data);
                 ACTION_READ: begin
                     ahb_read(address, value);

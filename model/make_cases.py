@@ -939,6 +939,10 @@ def build_idle():
         placed = case.place_cluster([(idle_column, row), (busy_column, row)], meet, 0, check=True, times=times)
         assert placed is not None, "equal-time pair"
         cycle = start + 160
+
+    # slots kept open by words that the pipes drop
+    cycle = stale_dropped_words(case, case.last_cycle() + pause_cycles(model.DEFAULT_FLUSH), 1, 2)
+    stale_dropped_words(case, cycle + pause_cycles(model.DEFAULT_FLUSH), case.slots, 5)
     return case
 
 
@@ -1020,6 +1024,10 @@ def build_flush():
     case.write(cycle - 40, REGISTER_WINDOW, 64)
     case.new_segment(cycle, window=64)
     case.traffic(cycle, cycle + 200, [1, 2, 5, 6], 0.08, sites)
+
+    # FLUSH lowered below the running idle count
+    cycle = flush_lowered(case, case.last_cycle() + pause_cycles(flush))
+    flush_lowered_late(case, cycle + pause_cycles(model.DEFAULT_FLUSH))
     case.checked["clusters"] = False
     return case
 
@@ -1090,6 +1098,9 @@ def build_backpressure():
     case.action(cycle + 440, ACTION_READY, data=256)
     lone = lone_pixels(case, 1, [quiet])[0]
     case.place_cluster([lone], cycle + 40 + 360, 0)
+
+    # every slot taken behind the held output for 1 ms
+    stale_output_held(case, case.last_cycle() + pause_cycles(flush) + 40)
     return case
 
 
@@ -1114,6 +1125,9 @@ def build_rollover():
     spread_heads(case, cycle)
     cycle += pause_cycles(flush)
     held_slots(case, cycle)
+
+    # slots closed by FLUSH behind the held output past half the range
+    stale_groups_held(case, case.last_cycle() + pause_cycles(flush) + 400)
     case.checked["hits"] = False
     case.checked["clusters"] = False
     case.params["hits_from_transfers"] = True
@@ -1912,6 +1926,250 @@ def build_slots():
     counters_then_reset(case, traffic)
     print("slots: %d hits, %d clusters, %d lost" % (len(case.hits), len(case.clusters), lost))
     return case
+
+# ----------------------------------------------------------------------------
+# Slots and newest time past half the time range
+# ----------------------------------------------------------------------------
+
+ACTION_QUIET       = 0x20
+ACTION_TIMED_WRITE = 0x21
+
+# Arguments of a timed write
+TIMED_REFERENCE = 0x00
+TIMED_BOUND     = 0x01
+
+# A register write applies within two core cycles, and the end of an AHB
+# write is seen up to two core cycles apart from the core side's write.
+TIMED_SLACK = 4
+
+HALF_RANGE_CYCLES  = model.TIME_HALF // 16
+MILLISECOND_CYCLES = 40000
+STALE_THRESHOLD    = 100
+
+
+def quiet(case, cycle, until):
+    """No transfer or record is due from cycle to until, so the activity watchdog waits."""
+    case.action(cycle, ACTION_QUIET, data=int((until - cycle) * COL_NS))
+
+
+def send_lone(case, pixel, time, cycle, tot=None):
+    link = pixel[0] >> 3
+    while not case.free_slot(link, cycle):
+        cycle += 1
+    case.pixel(*pixel)
+    cluster = case.place_cluster([pixel], cycle, 0, check=False, times=[time], cycles=[cycle],
+                                 tots=None if tot is None else [tot])
+    assert cluster is not None
+    return cycle
+
+
+def good_tot(case):
+    return case.rng.choice([tot for tot in case.tot_palette if tot >= STALE_THRESHOLD])
+
+
+def boundary_pairs(case, cycle, count, tots=False):
+    """Touching pairs across link boundaries, one pair per link cycle, each word at the edge of its time."""
+    sites = [(8 * link + 7, row) for row in (12, 44) for link in range(7)]
+    for number in range(count):
+        column, row = sites[number % len(sites)]
+        pixels = [(column, row), (column + 1, row)]
+        for pixel in pixels:
+            case.pixel(*pixel)
+        fine = case.rng.randint(0, 7)
+        times = [case.time_at(cycle, fine), case.time_at(cycle, fine + case.rng.randint(1, 8))]
+        pair_tots = [good_tot(case), good_tot(case)] if tots else None
+        cluster = case.place_cluster(pixels, cycle, 0, check=False, times=times, cycles=[cycle, cycle],
+                                     tots=pair_tots)
+        assert cluster is not None, number
+        cycle += 1
+    return cycle
+
+
+def link_pairs(case, cycle, count, tots=False):
+    """Touching pairs in time order, each on one link at two successive edges, the links taken in turn."""
+    for number in range(count):
+        link = number % 8
+        column = 8 * link + 2 + 3 * (number // 8 % 2)
+        row = 6 + 13 * (number // 16 % 4)
+        pixels = [(column, row), (column + 1, row)]
+        for pixel in pixels:
+            case.pixel(*pixel)
+        fine = case.rng.randint(0, 15)
+        cycles = [cycle, cycle + 1]
+        times = [case.time_at(c, fine) for c in cycles]
+        pair_tots = [good_tot(case), good_tot(case)] if tots else None
+        cluster = case.place_cluster(pixels, cycle, 0, check=False, times=times, cycles=cycles, tots=pair_tots)
+        assert cluster is not None, number
+        cycle += 2
+    return cycle
+
+
+def lost_so_far(case, cycle):
+    _, totals = prove(case)
+    case.read(cycle, REGISTER_LOST, totals["lost"])
+
+
+def stale_output_held(case, cycle, closing=1):
+    """Every slot taken behind a held output and one hit waiting for 1 ms, then touching pairs.
+
+    Five records fill the output. The oldest slots close once the others open,
+    and the hit at T + 100 finds no free slot, so it waits for a closing slot.
+    The pairs come more than half the range after every time held in the slots.
+    """
+    ctrl = CTRL_MEMBERS if case.segment.members else 0
+    case.write(cycle - 40, REGISTER_FLUSH, model.DEFAULT_FLUSH)
+    case.new_segment(cycle, ordered=True, directed=False, flush=model.DEFAULT_FLUSH)
+    case.action(cycle, ACTION_READY, data=0)
+    pixels = lone_pixels(case, 5 + case.slots + 1, list(range(8)))
+
+    # records that fill the output
+    for number in range(5):
+        send_lone(case, pixels[number], case.time_at(cycle + 10 + 4 * number, 5), cycle + 10 + 4 * number)
+    case.write(cycle + 40, REGISTER_CTRL, ctrl | CTRL_FLUSH)
+
+    # every slot taken, the older ones closing
+    taken = cycle + 120
+    base = case.time_at(taken, 0)
+    times = [base - 300 + k for k in range(closing)] + [base + k for k in range(case.slots - closing)]
+    last = taken
+    for number, time in enumerate(times):
+        last = max(last, send_lone(case, pixels[5 + number], time, taken - 19 if number < closing else taken))
+    send_lone(case, pixels[-1], base + 100, last + 4)
+
+    # output held for 1 ms from the start
+    release = cycle + MILLISECOND_CYCLES
+    quiet(case, last + 40, release + 40)
+    case.action(release, ACTION_READY, data=case.ready)
+
+    start = taken + MILLISECOND_CYCLES + 40
+    case.new_segment(start, ordered=True)
+    end = boundary_pairs(case, start, 80)
+    lost_so_far(case, end + 200)
+    case.watchdog_us += 1100
+    return end + 400
+
+
+def stale_groups_held(case, cycle):
+    """Lone hits closed by FLUSH behind a held output, then 2x2 groups more than half the range later."""
+    case.write(cycle - 40, REGISTER_FLUSH, model.DEFAULT_FLUSH)
+    case.new_segment(cycle, ordered=True, directed=False, flush=model.DEFAULT_FLUSH)
+    case.action(cycle, ACTION_READY, data=0)
+    pixels = lone_pixels(case, 12, list(range(8)))
+    base = case.time_at(cycle + 10, 0)
+    last = cycle
+    for number, pixel in enumerate(pixels):
+        last = max(last, send_lone(case, pixel, base + number, cycle + 10))
+
+    # groups on one link, one word per edge, in time order
+    link = 3
+    sites = [[(8 * link + column + dc, row + dr) for dr in (0, 1) for dc in (0, 1)]
+             for column in (1, 5) for row in (20, 50)]
+    first = cycle + 10 + HALF_RANGE_CYCLES + 640
+    quiet(case, last + 40, first)
+    case.new_segment(first, ordered=True)
+    group_cycle = first
+    for number in range(60):
+        pixels = sites[number % len(sites)]
+        for pixel in pixels:
+            case.pixel(*pixel)
+        fine = case.rng.randint(0, 15)
+        cycles = [group_cycle + k for k in range(4)]
+        times = [case.time_at(c, fine) for c in cycles]
+        cluster = case.place_cluster(pixels, group_cycle, 0, check=False, times=times, cycles=cycles)
+        assert cluster is not None
+        group_cycle += 8
+
+    # output held until 0.9 ms from the start
+    release = cycle + 36000
+    quiet(case, group_cycle, release + 40)
+    case.action(release, ACTION_READY, data=case.ready)
+    lost_so_far(case, release + 400)
+    case.watchdog_us += 1000
+    return release + 600
+
+
+def stale_dropped_words(case, cycle, open_count, link):
+    """Open slots, then 1 ms of words that the pipe drops below the ToT threshold, then touching pairs."""
+    members = case.segment.members
+    case.write(cycle - 40, REGISTER_CTRL, 0)
+    case.write(cycle - 40, REGISTER_THRESHOLD, STALE_THRESHOLD)
+    case.write(cycle - 40, REGISTER_FLUSH, model.DEFAULT_FLUSH)
+    case.new_segment(cycle, ordered=True, directed=False, members=False, threshold=STALE_THRESHOLD,
+                     flush=model.DEFAULT_FLUSH)
+    pixels = lone_pixels(case, open_count, [l for l in range(8) if l != link])
+    base = case.time_at(cycle, 0)
+    last = cycle
+    for number, pixel in enumerate(pixels):
+        last = max(last, send_lone(case, pixel, base + number, cycle, tot=good_tot(case)))
+
+    # one dropped word every eight link cycles, times following the wall clock
+    word_cycle = last + 8
+    end = cycle + MILLISECOND_CYCLES
+    while word_cycle < end:
+        column = 8 * link + case.rng.randint(0, 7)
+        time = case.time_at(word_cycle, case.rng.randint(0, 15))
+        case.add_hit(column, case.rng.randint(0, 63), case.rng.randint(0, STALE_THRESHOLD - 1), time, word_cycle,
+                     None, "threshold", link=link)
+        word_cycle += 8
+    if open_count == 1:
+        case.read(end + 40, REGISTER_STATUS, 0, 0x3F000000)
+
+    start = end + 80
+    case.new_segment(start, ordered=True)
+    finish = link_pairs(case, start, 60, tots=True)
+    lost_so_far(case, finish + 200)
+    case.write(finish + 200, REGISTER_THRESHOLD, 0)
+    case.write(finish + 200, REGISTER_CTRL, CTRL_MEMBERS if members else 0)
+    case.watchdog_us += 1100
+    return finish + 400
+
+# ----------------------------------------------------------------------------
+# FLUSH lowered below the running idle count
+# ----------------------------------------------------------------------------
+
+
+def flush_lowered(case, cycle):
+    """One open slot on an idle block, closed after 1,500 idle cycles by a flush command and by FLUSH = 100.
+
+    The command gives the latency of the close path, which the lowered FLUSH
+    may exceed only by the time a register write takes to apply.
+    """
+    ctrl = CTRL_MEMBERS if case.segment.members else 0
+    idle = int(1500 * CORE_NS / COL_NS)
+    case.write(cycle - 40, REGISTER_FLUSH, model.DEFAULT_FLUSH)
+    case.action(cycle - 40, ACTION_READY, data=256)
+    case.new_segment(cycle, ordered=True, directed=False, flush=model.DEFAULT_FLUSH)
+    pixels = lone_pixels(case, 2, list(range(8)))
+    send_lone(case, pixels[0], case.time_at(cycle, 7), cycle)
+    case.action(cycle + idle, ACTION_TIMED_WRITE, REGISTER_CTRL, ctrl | CTRL_FLUSH, 0, TIMED_REFERENCE)
+    cycle += idle + 200
+    send_lone(case, pixels[1], case.time_at(cycle, 7), cycle)
+    case.action(cycle + idle, ACTION_TIMED_WRITE, REGISTER_FLUSH, 100, TIMED_SLACK, TIMED_BOUND)
+    case.action(cycle + idle + 200, ACTION_READY, data=case.ready)
+    return cycle + idle + 400
+
+
+def flush_lowered_late(case, cycle):
+    """FLUSH = 32,767 lowered late in the idle count, then touching pairs just after half the range."""
+    members = case.segment.members
+    lowered = case.rng.randint(30500, 32000)
+    idle = int(case.rng.randint(32000, 32650) * CORE_NS / COL_NS)
+    case.write(cycle - 40, REGISTER_CTRL, 0)
+    case.write(cycle - 40, REGISTER_FLUSH, 32767)
+    case.new_segment(cycle, ordered=True, directed=False, members=False, flush=32767)
+    pixel = lone_pixels(case, 1, list(range(8)))[0]
+    send_lone(case, pixel, case.time_at(cycle, 2), cycle)
+    quiet(case, cycle + 40, cycle + idle)
+    case.write(cycle + idle, REGISTER_FLUSH, lowered)
+
+    start = cycle + HALF_RANGE_CYCLES + 40
+    quiet(case, cycle + idle + 40, start)
+    case.new_segment(start, ordered=True, flush=model.DEFAULT_FLUSH)
+    end = link_pairs(case, start, 40)
+    case.write(end + 200, REGISTER_FLUSH, model.DEFAULT_FLUSH)
+    case.write(end + 200, REGISTER_CTRL, CTRL_MEMBERS if members else 0)
+    case.watchdog_us += 900
+    return end + 400
 
 # ----------------------------------------------------------------------------
 # Main

@@ -942,6 +942,7 @@ def build_idle():
 
     # slots kept open by words that the pipes drop
     cycle = stale_dropped_words(case, case.last_cycle() + pause_cycles(model.DEFAULT_FLUSH), 1, 2)
+    quiet(case, cycle, cycle + pause_cycles(model.DEFAULT_FLUSH))
     stale_dropped_words(case, cycle + pause_cycles(model.DEFAULT_FLUSH), case.slots, 5)
     return case
 
@@ -1027,7 +1028,7 @@ def build_flush():
 
     # FLUSH lowered below the running idle count
     cycle = flush_lowered(case, case.last_cycle() + pause_cycles(flush))
-    flush_lowered_late(case, cycle + pause_cycles(model.DEFAULT_FLUSH))
+    flush_lowered_late(case, cycle + 100)
     case.checked["clusters"] = False
     return case
 
@@ -2118,10 +2119,13 @@ def stale_dropped_words(case, cycle, open_count, link):
     case.new_segment(start, ordered=True)
     finish = link_pairs(case, start, 60, tots=True)
     lost_so_far(case, finish + 200)
-    case.write(finish + 200, REGISTER_THRESHOLD, 0)
-    case.write(finish + 200, REGISTER_CTRL, CTRL_MEMBERS if members else 0)
+
+    # the last pairs close before member readout returns
+    case.write(finish + 200, REGISTER_CTRL, CTRL_FLUSH)
+    case.write(finish + 300, REGISTER_THRESHOLD, 0)
+    case.write(finish + 300, REGISTER_CTRL, CTRL_MEMBERS if members else 0)
     case.watchdog_us += 1100
-    return finish + 400
+    return finish + 500
 
 # ----------------------------------------------------------------------------
 # FLUSH lowered below the running idle count
@@ -2166,8 +2170,11 @@ def flush_lowered_late(case, cycle):
     quiet(case, cycle + idle + 40, start)
     case.new_segment(start, ordered=True, flush=model.DEFAULT_FLUSH)
     end = link_pairs(case, start, 40)
-    case.write(end + 200, REGISTER_FLUSH, model.DEFAULT_FLUSH)
-    case.write(end + 200, REGISTER_CTRL, CTRL_MEMBERS if members else 0)
+
+    # the last pairs close before member readout returns
+    case.write(end + 200, REGISTER_CTRL, CTRL_FLUSH)
+    case.write(end + 300, REGISTER_FLUSH, model.DEFAULT_FLUSH)
+    case.write(end + 300, REGISTER_CTRL, CTRL_MEMBERS if members else 0)
     case.watchdog_us += 900
     return end + 400
 

@@ -9,6 +9,11 @@ module boerne_fault_tb;
 
     localparam int LINKS = 8;
 
+    // Fault kinds, in bits 15:8 of a fault point's step
+    localparam int FAULT_POINTER_NOW   = 0;
+    localparam int FAULT_POINTER_RESET = 1;
+    localparam int FAULT_LINK_UP_LATE  = 2;
+
     boerne_hpu_tb bench ();
 
     function automatic logic [4:0] to_gray(input logic [4:0] value);
@@ -39,7 +44,7 @@ module boerne_fault_tb;
             forever begin
                 wait (bench.fault_count > handled);
                 handled++;
-                if (bench.fault_link == k) begin
+                if (bench.fault_link == k && (bench.fault_step >> 8) == FAULT_POINTER_NOW) begin
                     @(posedge bench.clk_core);
                     #1;
                     held  = bench.dut.g_link[k].u_ingress.write_gray_core;
@@ -71,6 +76,90 @@ module boerne_fault_tb;
                                              bench.dut.g_link[k].u_ingress.write_gray_core, held));
                     end
                 end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Column reset seen through one crossing before the other
+    // ------------------------------------------------------------------------
+
+    // A column reset clears the write pointer and the column link-up flag at
+    // once, and each reaches clk_core through its own synchronizer. These
+    // faults let the read side see the pointer's clear one core edge before
+    // the link-up level falls, either by showing it the pointer one edge
+    // early or by holding the synchronized link-up level one edge longer.
+    for (genvar k = 0; k < LINKS; k++) begin : g_reset_link
+        initial begin
+            int         handled;
+            int         kind;
+            logic [4:0] held;
+            logic [4:0] moved;
+            handled = 0;
+            forever begin
+                wait (bench.fault_count > handled);
+                handled++;
+                kind = bench.fault_step >> 8;
+                if (bench.fault_link == k && kind == FAULT_POINTER_RESET) begin
+                    @(negedge bench.rst_col_n);
+                    @(posedge bench.clk_core);
+                    #1;
+                    held  = bench.dut.g_link[k].u_ingress.write_gray_core;
+                    moved = to_gray(from_gray(held) + 5'(bench.fault_step & 8'hFF));
+                    force bench.dut.g_link[k].u_ingress.write_gray_core = moved;
+                    $display("INFO link %0d read side shown pointer %02x from %02x before its link-up level falls",
+                             k, moved, held);
+
+                    @(bench.core_sample);
+                    if (bench.dut.g_link[k].u_ingress.col_up_seen !== 1'b1)
+                        bench.fail($sformatf("link %0d link-up level fell before the pointer fault", k));
+
+                    // the cleared pointer, as the synchronizer shows it one edge later
+                    @(posedge bench.clk_core);
+                    #1;
+                    force bench.dut.g_link[k].u_ingress.write_gray_core = 5'd0;
+                    @(posedge bench.clk_core);
+                    #1;
+                    release bench.dut.g_link[k].u_ingress.write_gray_core;
+                    faults_done++;
+                end
+                if (bench.fault_link == k && kind == FAULT_LINK_UP_LATE) begin
+                    @(negedge bench.rst_col_n);
+                    @(negedge bench.dut.g_link[k].u_ingress.col_up_seen);
+                    force bench.dut.g_link[k].u_ingress.col_up_seen = 1'b1;
+                    $display("INFO link %0d link-up level held one more core edge, pointer %02x", k,
+                             bench.dut.g_link[k].u_ingress.write_gray_core);
+                    @(posedge bench.clk_core);
+                    #1;
+                    force bench.dut.g_link[k].u_ingress.col_up_seen = 1'b0;
+                    @(posedge bench.clk_core);
+                    #1;
+                    release bench.dut.g_link[k].u_ingress.col_up_seen;
+
+                    @(bench.core_sample);
+                    if (bench.dut.g_link[k].u_ingress.col_up_seen !== 1'b0)
+                        bench.fail($sformatf("link %0d link-up level not low after its fault", k));
+                    faults_done++;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pops against words taken
+    // ------------------------------------------------------------------------
+
+    // A fault run loses no word, so the read side of a link never pops more
+    // words than the link has taken.
+    for (genvar k = 0; k < LINKS; k++) begin : g_pops
+        int unsigned pops = 0;
+
+        always @(bench.core_sample) begin
+            if (bench.rst_core_n && bench.dut.g_link[k].u_ingress.pop && !bench.dut.g_link[k].u_ingress.empty) begin
+                pops++;
+                if (pops > bench.transfers[k])
+                    bench.fail($sformatf("link %0d read side popped word %0d with %0d words taken on the link", k,
+                                         pops, bench.transfers[k]));
             end
         end
     end

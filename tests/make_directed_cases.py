@@ -18,6 +18,11 @@ cases.GENERATOR = "tests/make_directed_cases.py"
 
 ACTION_FAULT = 0x13
 
+# Fault kinds, in bits 15:8 of a fault action's data above the step
+FAULT_POINTER_NOW   = 0x000
+FAULT_POINTER_RESET = 0x100
+FAULT_LINK_UP_LATE  = 0x200
+
 # Kind of an expected member row whose bits 63:32 hold a second acceptable word
 MEMBER_EITHER = 0x04
 
@@ -113,10 +118,16 @@ def build_gray_step():
     that was already read. At each point the read side is shown a pointer that
     is not one Gray step ahead of its view, for one core cycle. Any word it
     took would come out as a second record of an earlier cluster.
+
+    The last two points are column resets with the FIFO empty, at pointers 31
+    and 5, where the cleared pointer can read as one step ahead. The read side
+    is shown that step one core edge before its link-up level falls.
     """
     case = cases.Case("gray_step", 1101)
     case.make_palette(24)
     case.ready = 256
+    case.segments[0].members = True
+    case.write(0, cases.REGISTER_CTRL, cases.CTRL_MEMBERS)
     link = 2
     pixels = cases.lone_pixels(case, 4, [link])
     steps = [2, 3, 31, 16, 5]
@@ -124,7 +135,7 @@ def build_gray_step():
     count = 0
     for point, step in enumerate([None] + steps):
         if step is not None:
-            case.action(cycle, ACTION_FAULT, data=step, argument=link)
+            case.action(cycle, ACTION_FAULT, data=FAULT_POINTER_NOW | step, argument=link)
             cycle += 40
         for _ in range(20 if point == 0 else 6):
             placed = case.place_cluster([pixels[count % len(pixels)]], cycle, 0)
@@ -132,6 +143,65 @@ def build_gray_step():
             count += 1
             cycle += 6
         cycle += 40
+
+    # The one step ahead that a column reset makes: the clear from 31 to 0,
+    # and the clear of pointer 5 sampled part-way (00111 read as 00101)
+    for event, pointer in enumerate((31, 5)):
+        cycle = lone_hits(case, [link], pixels, cycle, (pointer - count) % 32)
+        cycle += 40
+        column_reset(case, cycle, event, FAULT_POINTER_RESET | 1, [link])
+        count = 0
+        cycle += 80
+    lone_hits(case, [link], pixels, cycle, 6)
+    return case
+
+
+def lone_hits(case, links, pixels, cycle, count):
+    """Lone hits on the given links, one every six link cycles on each; returns the cycle after them."""
+    for _ in range(count):
+        for link in links:
+            pixel = next(p for p in pixels if p[0] >> 3 == link and case.free_slot(link, cycle))
+            pixels.remove(pixel)
+            pixels.append(pixel)
+            placed = case.place_cluster([pixel], cycle, 0)
+            assert placed is not None
+        cycle += 6
+    return cycle
+
+
+def column_reset(case, cycle, event, fault=None, links=()):
+    """A column reset, armed with a fault on each given link; every FIFO must be empty by then."""
+    for link in links:
+        case.action(cycle, ACTION_FAULT, data=fault, argument=link)
+    case.action(cycle, cases.ACTION_RESET, event, 300, 400, argument=1)
+
+# ----------------------------------------------------------------------------
+# Link-up flag resolved one core edge after the write pointer
+# ----------------------------------------------------------------------------
+
+
+def build_link_up_skew():
+    """Column resets after exactly 31 words on a link whose FIFO is empty, with its link-up level late.
+
+    Both pointers stand at 31, so the cleared write pointer reads as the legal
+    step to 32. The fault top holds the synchronized link-up level of the
+    named link high for one more core edge than the pointer takes. A word
+    popped then is one that was already read, and comes out as a second
+    record of an earlier cluster.
+    """
+    case = cases.Case("link_up_skew", 1401)
+    case.make_palette(24)
+    case.ready = 256
+    case.segments[0].members = True
+    case.write(0, cases.REGISTER_CTRL, cases.CTRL_MEMBERS)
+    pixels = cases.lone_pixels(case, 4, [1]) + cases.lone_pixels(case, 4, [5])
+    cycle = 40
+    for event, link in enumerate((5, 1)):
+        cycle = lone_hits(case, [link], pixels, cycle, 31)
+        cycle += 40
+        column_reset(case, cycle, event, FAULT_LINK_UP_LATE, [link])
+        cycle += 80
+    lone_hits(case, [1, 5], pixels, cycle, 6)
     return case
 
 # ----------------------------------------------------------------------------
@@ -139,9 +209,15 @@ def build_gray_step():
 # ----------------------------------------------------------------------------
 
 
+BUILDERS = {
+    "gray_step": build_gray_step,
+    "link_up_skew": build_link_up_skew,
+}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the run data of the directed bench runs.")
-    parser.add_argument("runs", nargs="*", default=["members", "gray_step"])
+    parser.add_argument("runs", nargs="*", default=["members"] + list(BUILDERS))
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     arguments = parser.parse_args()
     for name in arguments.runs:
@@ -150,8 +226,8 @@ def main():
             case, targets = build_members()
             summary, _ = cases.write_case(case, folder)
             mark_alternatives(folder, targets)
-        elif name == "gray_step":
-            summary, _ = cases.write_case(build_gray_step(), folder)
+        elif name in BUILDERS:
+            summary, _ = cases.write_case(BUILDERS[name](), folder)
         else:
             raise SystemExit("unknown run %s" % name)
         print(summary)

@@ -30,6 +30,7 @@ RUNS=(
 # These force signals inside the block, so they run only when named
 FAULT_RUNS=(
     "+test=gray_step"
+    "+test=link_up_skew"
 )
 
 # ---------------------------------------------------------------- selection

@@ -20,6 +20,7 @@ RUNS=(
     "+test=idle"
     "+test=flush"
     "+test=backpressure"
+    "+test=merger_catchup"
     "+test=rollover"
     "+test=rewrite"
     "+test=bus"

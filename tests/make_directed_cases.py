@@ -6,6 +6,7 @@
 
 import argparse
 import os
+import random
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -216,6 +217,14 @@ CATCHUP_ROUND  = 8
 CATCHUP_BURST  = 4
 CATCHUP_BURSTS = 2
 
+# Stretches of link cycles, hits per link cycle, core cycles of each output
+# hold and link cycles between holds
+READY_STRETCHES = 8
+READY_LENGTH    = 2400
+READY_RATE      = (0.5, 0.6)
+READY_HOLD      = (200, 600)
+READY_GAP       = (50, 150)
+
 
 def group_times(case, cycles, spread):
     """Times at the edges of the given link cycles, all within spread of each other."""
@@ -288,6 +297,83 @@ def build_merger_catchup():
     return case
 
 
+def build_merger_ready():
+    """Random groups of two to five touching hits while the output is held now and then.
+
+    Each stretch draws its groups and holds from a seed of its own. Every word
+    is taken at the edge of its time, and rec_ready is held low for 200 to 600
+    core cycles at a time. The engine then waits for a closing slot, the
+    merger waits behind it, and the links queue words behind their merger
+    buffers. At 0.5 to 0.6 hits per link cycle most links queue more than a
+    buffer holds without reaching link_stall.
+    """
+    case = cases.Case("merger_ready", 1301)
+    case.make_palette(32)
+    case.ready = 256
+    sites = case.make_sites(range(8), 5)
+    seeds = range(1311, 1311 + READY_STRETCHES)
+    case.watchdog_us = 200 + len(seeds) * READY_LENGTH * 25 // 1000
+    cycle = 40
+    groups = 0
+    for seed in seeds:
+        case.rng = random.Random(seed)
+        groups += ready_stretch(case, sites, cycle, cycle + READY_LENGTH)
+        cycle += READY_LENGTH
+    print("merger_ready: %d groups" % groups)
+    return case
+
+
+def ready_stretch(case, sites, start, end):
+    """Groups and output holds from link cycle start to end; returns the number of groups."""
+    rng = case.rng
+    placed = 0
+    hold = start + rng.randint(50, 300)
+    position = float(start)
+    rate = rng.uniform(*READY_RATE)
+    rate_until = start + 200
+    while True:
+        if position >= rate_until:
+            rate = rng.uniform(*READY_RATE)
+            rate_until += 200
+        size = rng.randint(2, 5)
+        position += size / rate * rng.uniform(0.5, 1.5)
+        first = int(position)
+        if first + 6 >= end:
+            break
+
+        # A group of five repeats one pixel, so that every hit touches every other
+        for _ in range(12):
+            pixels = rng.sample(rng.choice(sites), 4)[:size]
+            if size == 5:
+                pixels.append(rng.choice(pixels))
+            rng.shuffle(pixels)
+            cycles = []
+            used = set()
+            for column, _ in pixels:
+                link = column >> 3
+                cycle = first
+                while (link, cycle) in used or not case.free_slot(link, cycle):
+                    cycle += 1
+                used.add((link, cycle))
+                cycles.append(cycle)
+            if max(cycles) - first > 4:
+                continue
+            times = group_times(case, cycles, 60)
+            if times is None:
+                continue
+            if case.place_cluster(pixels, first, 0, times=times, cycles=cycles) is not None:
+                placed += 1
+                break
+
+        # output held now and then
+        while hold <= first:
+            core_cycles = rng.randint(*READY_HOLD)
+            case.action(hold, cases.ACTION_READY, data=0)
+            case.action(hold, cases.ACTION_WAIT, data=int(core_cycles * cases.CORE_NS))
+            case.action(hold, cases.ACTION_READY, data=256)
+            hold += int(core_cycles * cases.CORE_NS / cases.COL_NS) + 1 + rng.randint(*READY_GAP)
+    return placed
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -297,6 +383,7 @@ BUILDERS = {
     "gray_step": build_gray_step,
     "link_up_skew": build_link_up_skew,
     "merger_catchup": build_merger_catchup,
+    "merger_ready": build_merger_ready,
 }
 
 

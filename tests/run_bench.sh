@@ -21,6 +21,7 @@ RUNS=(
     "+test=flush"
     "+test=backpressure"
     "+test=merger_catchup"
+    "+test=merger_ready"
     "+test=rollover"
     "+test=rewrite"
     "+test=bus"

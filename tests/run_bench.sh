@@ -20,6 +20,8 @@ RUNS=(
     "+test=idle"
     "+test=flush"
     "+test=backpressure"
+    "+test=merger_catchup"
+    "+test=merger_ready"
     "+test=rollover"
     "+test=rewrite"
     "+test=bus"
@@ -30,6 +32,7 @@ RUNS=(
 # These force signals inside the block, so they run only when named
 FAULT_RUNS=(
     "+test=gray_step"
+    "+test=link_up_skew"
 )
 
 # ---------------------------------------------------------------- selection

@@ -33,16 +33,21 @@ module boerne_link_ingress
     // Link status handshake
     // ------------------------------------------------------------------------
 
-    // Each side holds a link-up flag that only its own reset clears. The core
-    // sets its flag after it has seen the column side drop, and the column
-    // side raises its flag after it has seen the core flag, so both pointer
-    // pairs are known to be cleared before the link runs again.
+    // Neither reset moves the write pointer. The column side clears it only
+    // while it sees the core holding its read side idle, and the core leaves
+    // that hold only once its synchronized pointer reads zero, so the read
+    // side never takes the clear for a write.
     logic core_link_up;
+    logic read_hold;
     logic col_link_up;
+    logic write_cleared;
+    logic write_clear;
     logic core_up_seen;
+    logic hold_seen;
     logic col_up_seen;
     logic col_ready;
     logic core_ready;
+    logic write_zero;
 
     boerne_sync #(
         .WIDTH       (1),
@@ -54,15 +59,33 @@ module boerne_link_ingress
         .sync_out (core_up_seen)
     );
 
+    boerne_sync #(
+        .WIDTH       (1),
+        .RESET_VALUE (1'b0)
+    ) u_read_hold_sync (
+        .clk      (clk_col),
+        .rst_n    (rst_col_n),
+        .async_in (read_hold),
+        .sync_out (hold_seen)
+    );
+
+    // Clear at one edge, raise the flag at the next
+    assign write_clear = ~col_link_up & core_up_seen & hold_seen;
+
     always_ff @(posedge clk_col or negedge rst_col_n) begin
         if (!rst_col_n) begin
-            col_link_up <= 1'b0;
-        end else begin
-            col_link_up <= core_up_seen;
+            col_link_up   <= 1'b0;
+            write_cleared <= 1'b0;
+        end else if (!core_up_seen) begin
+            col_link_up   <= 1'b0;
+            write_cleared <= 1'b0;
+        end else if (write_clear) begin
+            col_link_up   <= write_cleared;
+            write_cleared <= 1'b1;
         end
     end
 
-    assign col_ready = col_link_up & core_up_seen;
+    assign col_ready = col_link_up & core_up_seen & ~hold_seen;
 
     // Reset value 1 makes a fresh core wait for the column side to drop
     boerne_sync #(
@@ -78,12 +101,16 @@ module boerne_link_ingress
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             core_link_up <= 1'b0;
+            read_hold    <= 1'b1;
         end else if (!col_up_seen) begin
             core_link_up <= 1'b1;
+            read_hold    <= 1'b1;
+        end else if (core_link_up && write_zero) begin
+            read_hold    <= 1'b0;
         end
     end
 
-    assign core_ready = core_link_up & col_up_seen;
+    assign core_ready = col_up_seen & ~read_hold;
 
     // ------------------------------------------------------------------------
     // Capture register
@@ -114,6 +141,15 @@ module boerne_link_ingress
         end
     end
 
+    // The word gates take their enable from this unreset copy, so that a
+    // reset asserted at a write edge cannot split the word from its pointer
+    // step. A word stored without a step is never read.
+    logic capture_loaded;
+
+    always_ff @(posedge clk_col) begin
+        capture_loaded <= accept;
+    end
+
     // ------------------------------------------------------------------------
     // FIFO storage
     // ------------------------------------------------------------------------
@@ -127,7 +163,7 @@ module boerne_link_ingress
     logic [DEPTH-1:0]      word_enable;
 
     assign write_enable = capture_valid & col_ready;
-    assign word_enable  = DEPTH'(write_enable) << write_pointer[3:0];
+    assign word_enable  = DEPTH'(capture_loaded) << write_pointer[3:0];
 
     // The word enables are decoded outside the loop, because Icarus rejects
     // the loop index in a port expression next to an indexed array assignment
@@ -172,25 +208,30 @@ module boerne_link_ingress
     );
 
     assign read_pointer_col   = gray_to_bin(read_gray_col);
+    assign write_pointer      = gray_to_bin(write_gray);
     assign write_pointer_next = write_pointer + 5'(write_enable);
 
     // The read pointer seen here is late, so the count never underestimates
     assign fill      = write_pointer_next - read_pointer_col;
     assign committed = {1'b0, fill} + 6'(accept);
 
+    // Only the Gray count is stored and it has no reset, so a reset asserted
+    // at a write edge leaves it at either neighbour and never elsewhere.
+    always_ff @(posedge clk_col) begin
+        if (write_clear) begin
+            write_gray <= '0;
+        end else if (write_enable) begin
+            write_gray <= bin_to_gray(write_pointer_next);
+        end
+    end
+
     always_ff @(posedge clk_col or negedge rst_col_n) begin
         if (!rst_col_n) begin
-            write_pointer <= '0;
-            write_gray    <= '0;
-            link_stall    <= 1'b1;
+            link_stall <= 1'b1;
         end else if (!col_ready) begin
-            write_pointer <= '0;
-            write_gray    <= '0;
-            link_stall    <= 1'b1;
+            link_stall <= 1'b1;
         end else begin
-            write_pointer <= write_pointer_next;
-            write_gray    <= bin_to_gray(write_pointer_next);
-            link_stall    <= (committed >= 6'(DEPTH));
+            link_stall <= (committed >= 6'(DEPTH));
         end
     end
 
@@ -214,9 +255,9 @@ module boerne_link_ingress
         .sync_out (write_gray_core)
     );
 
-    // A legal pointer moves at most one Gray step between core samples. Any
-    // other value comes from a column reset and is ignored until the status
-    // handshake clears this side.
+    // A written pointer moves at most one Gray step between core samples, and
+    // no reset moves it, so any other value is ignored.
+    assign write_zero        = (write_gray_core == '0);
     assign write_step        = (write_gray_core == bin_to_gray(write_view + 5'd1));
     assign write_view_next   = write_view + 5'(write_step);
     assign read_advance      = pop & ~empty;

@@ -152,8 +152,8 @@ reason = "FIFO write and read pointers, Gray coded so that one bit moves a step"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["g_link[*].u_ingress.col_link_up", "g_link[*].u_ingress.core_link_up"]
-reason = "link-up flags of the FIFO reset handshake, levels that change once per reset"
+from   = ["g_link[*].u_ingress.col_link_up", "g_link[*].u_ingress.core_link_up", "g_link[*].u_ingress.read_hold"]
+reason = "link-up and read-hold flags of the FIFO reset handshake, levels that change once per reset"
 
 [[crossing]]
 scheme = "synchroniser"

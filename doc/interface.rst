@@ -268,7 +268,8 @@ Block Specification, section 10.
      - From the second clk_ahb edge after ``rst_core_n`` falls (the third when the synchronizer is metastable),
        every transfer gets ERROR, one outstanding included. Registers and counters return to their reset values.
    * - ``rst_col_n``
-     - ``link_stall`` is 1. Words held in the FIFO and capture register of every link, at most 17 per link, are lost.
+     - ``link_stall`` is 1. On every link the word in the capture register and the words that the read side has not
+       popped when it sees the reset are lost, at most 17 per link.
      - Hits already popped are clustered and reported, later than usual (see below).
      - Normal.
    * - ``rst_ahb_n``
@@ -287,8 +288,9 @@ section 6.3). The merger issues no hit while a link with its flag set has an emp
 after a column reset wait until the flags clear, ``CATCHUP`` core cycles after the links are quiet again. A core
 reset sets every catch-up flag in the same way.
 
-After a reset ends, each port returns in its own time. ``link_stall`` falls a few clk_col cycles after the later of
-the two domains leaves reset, and the first word presented at an edge with stall low is taken.
+After a reset ends, each port returns in its own time. ``link_stall`` falls about ten clk_col cycles after the later
+of the two domains leaves reset, when the FIFO handshake has ended (Boerne-HPU Block Specification, section 10), and
+the first word presented at an edge with stall low is taken.
 
 After ``rst_core_n`` rises, every transfer gets ERROR until the core status has reached the AHB side. This takes
 three clk_core edges (two in the reset synchronizer and one for the status flag) and then two or three clk_ahb

@@ -219,10 +219,14 @@ Boerne-HPU Interface Specification, section 3.
 
 The FIFO pointers are 5-bit Gray counts, each synchronized by two flops into the other clock. The read side runs on
 the always-on core clock and holds the write-pointer synchronizer, the read pointer, a registered empty flag and the
-credit counter. Because clk_core is faster than clk_col, a legal write pointer moves by at most one Gray step between
-two core samples. The read side therefore accepts a new synchronized write pointer only when it equals the previous
-one or is exactly one step ahead. Any other value can only come from an asynchronous reset of the write side, which
-the link-up handshake of section 10 reports soon after, and it is ignored.
+credit counter. Because clk_core is faster than clk_col, a written pointer moves by at most one Gray step between two
+core samples. The read side therefore accepts a new synchronized write pointer only when it equals the previous one
+or is exactly one step ahead, and it ignores any other value.
+
+No reset moves the write pointer. It is stored only as its Gray count, without a reset, and it is cleared only by
+the handshake of section 10, while the read side is held idle. The word registers take their clock enable from an
+unreset copy of the capture valid, so a reset asserted at a write edge either stores the word and steps the pointer,
+or stores the word in the next free place without a step, where it is never read.
 
 Each link holds six credits, the depth of its merger buffer. A pop takes a credit, and a credit returns when the
 merger dequeues the hit or when the pipe drops it. At 40 Mhit/s a lone link delivers 0.53 hits per core cycle, and
@@ -560,7 +564,7 @@ The clk_core figures hold with any set of regional gates open.
 
 The crossings are the FIFO pointers (two-flop synchronizers, wrapper ``boerne_sync``), the FIFO words (qualified by
 the pointers), the capture valid that wakes each link region, the AHB request and acknowledge toggles, the stall
-level for the catch-up flags, and the link-up and domain-up flags of section 10. Every reset is asserted
+level for the catch-up flags, and the link-up, read-hold and domain-up flags of section 10. Every reset is asserted
 asynchronously and released through the two-flop synchronizer ``boerne_reset_sync`` in its own domain.
 
 
@@ -569,16 +573,30 @@ asynchronously and released through the two-flop synchronizer ``boerne_reset_syn
 
 Every flop is cleared asynchronously only by the reset of its own clock domain. A domain learns of a reset elsewhere
 through flags that cross in two-flop synchronizers, and it then clears its own side of the crossing synchronously.
+The FIFO write pointers and words have no reset. They are unknown after power-up until the first handshake clears
+the pointer.
 
-Each link FIFO is coupled by a four-phase handshake of two link-up flags, one in clk_col and one in clk_core, each
-cleared only by its own domain's reset. After a reset the core side raises its flag only once it has seen the column
-flag low, and the column side raises its flag only once it has seen the core flag high. Until the flag of the other
-side is seen high again, the column side holds its write pointer and read-pointer view cleared and ``link_stall``
-high, and the core side holds its read pointer and write-pointer view cleared and the empty flag set. The handshake
-catches a core reset of any length, including one too short for the 40 MHz side to sample. Together with the
-Gray-step check of section 4, it keeps the read side from taking a pointer that was never written.
+Each link FIFO is coupled by a handshake of three flags. The column side holds a link-up flag, cleared by the column
+reset. The core side holds a link-up flag, cleared by the core reset, and a read-hold flag, set by the core reset.
+The steps below follow a reset of either domain.
 
-The core and AHB domains are coupled the same way by two up flags, each cleared by its own domain's reset and
+1. The core side sets its read-hold flag while it sees the column flag low, and it raises its link-up flag once it
+   has seen the column flag low. A core reset of any length is therefore caught, including one too short for the
+   40 MHz side to sample.
+2. The column side drops its flag while it sees the core link-up flag low.
+3. With its own flag low and both core flags seen high, the column side clears its write pointer, and it raises its
+   flag at the next clk_col edge.
+4. The core side clears its read-hold flag once it sees the column flag high and its synchronized write pointer at
+   zero.
+5. The column side takes words again once it sees the read-hold flag low.
+
+While the read-hold flag is set or the column flag is seen low, the core side holds its read pointer and
+write-pointer view cleared and the empty flag set. Until step 5 the column side writes nothing and holds
+``link_stall`` high. Because no reset moves the write pointer, the read side sees no pointer change between the
+assertion of a reset and its own hold, and it leaves the hold only after it has read the cleared pointer, whatever
+the delay of each synchronizer. The read side therefore never takes a pointer that was not written.
+
+The core and AHB domains are coupled by two up flags, each cleared by its own domain's reset and
 synchronized into the other domain. The AHB flag follows the core flag as the AHB side sees it, so it falls once
 the AHB side has seen a core reset and cleared its request toggle. After a reset the core side raises its flag only
 once it has seen the AHB flag low, and it takes no request until the AHB flag is high again. A core reset shorter
@@ -598,15 +616,17 @@ Specification, section 9.
    * - ``rst_core_n``
      - Slots, merger, pipes, read sides, credits, catch-up flags, close pipe, output FIFO, registers and counters
        return to their reset values. Open clusters and records being built are discarded.
-     - The clk_col side clears its write pointer and read-pointer view, discards the capture register and holds
-       ``link_stall`` high until both sides are out of reset. FIFO contents are lost. The AHB side answers every
+     - The clk_col side discards the capture register, holds ``link_stall`` high and clears its write pointer
+       through the handshake, which ends after both sides are out of reset. FIFO contents are lost. The AHB side answers every
        transfer with ERROR and ends an outstanding one the same way.
    * - ``rst_col_n``
-     - Capture registers, FIFO write sides and ``link_stall`` (reset value 1) are cleared.
-     - The read side sees the reset, clears its read pointer and write-pointer view and sets empty. Every catch-up
-       flag is set, because the stall of all eight links is high. Hits already popped continue through the pipes,
-       merger and engine and are reported, after the merger has held them for ``CATCHUP`` core cycles from the
-       moment the links are quiet again.
+     - Capture registers and column link-up flags are cleared and ``link_stall`` is set. The write pointers keep
+       their values until the handshake clears them.
+     - The read side sees the column flag fall, stops popping and holds its read pointer and write-pointer view
+       cleared until the handshake ends. FIFO contents not yet popped are lost. Every catch-up flag is set, because
+       the stall of all eight links is high. Hits already popped continue through the pipes, merger and engine and
+       are reported, after the merger has held them for ``CATCHUP`` core cycles from the moment the links are quiet
+       again.
    * - ``rst_ahb_n``
      - The AHB slave is idle and its half of the handshake is cleared.
      - An outstanding access completes on the core side and its answer is discarded. The core side clears its half

@@ -167,8 +167,8 @@ $(eval $(call stamp,global_route_timing,$(BUILD)/9_cts.odb flow/global_route.tcl
 $(eval $(call stamp,global_route,$(BUILD)/10_1_timing.odb flow/global_route_antennas.tcl flow/global_route_repair.tcl flow/global_route_shift.tcl \
     flow/global_route_hold.tcl flow/route_layers.tcl flow/route_repair.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
 $(eval $(call stamp,route,$(BUILD)/10_global_route.odb flow/route.tcl flow/route_antennas.tcl $(LIBRARY) $(SDC)))
-$(eval $(call stamp,eco,$(BUILD)/10_route.odb flow/extract.tcl flow/eco.tcl flow/clock_trim.tcl flow/trunk_plan.tcl \
-    flow/route_layers.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
+$(eval $(call stamp,eco,$(BUILD)/10_route.odb flow/extract.tcl flow/eco.tcl flow/eco_slack.tcl flow/eco_check.tcl \
+    flow/clock_trim.tcl flow/trunk_plan.tcl flow/route_layers.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
 $(eval $(call stamp,final,$(BUILD)/11_eco.odb flow/finish.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def scripts/stream_gds.py))
 $(eval $(call stamp,abstract,$(BUILD)/6_final.odb scripts/view_abstract.tcl $(LIBRARY)))
@@ -194,13 +194,21 @@ $(BUILD)/10_route.odb: $(BUILD)/stamps/route
 	$(call run,route,$(OPENROAD) flow/route.tcl)
 
 # ECO on the routed block, with parasitics extracted in a session of their
-# own: clk_core trims, then the last slew, capacitance, setup and hold misses.
-# The final stage reads its block. The stage fails and leaves no 11_eco.odb
-# when its round would leave timing, slew, capacitance, routing or antennas
-# worse than it found.
+# own. The functional round trims clk_core and mends the last slew,
+# capacitance, setup and hold misses; the shift round mends shift hold on its
+# block. Each session times one mode, so the shift mode of the routed block
+# and the functional mode of the result are timed in sessions of their own.
+# The final stage reads the block. The stage fails and leaves no 11_eco.odb
+# when a round would leave timing, slew, capacitance, routing or antennas
+# worse than it found, or when hold in either mode ends worse than on the
+# routed block or negative.
 $(BUILD)/11_eco.odb: $(BUILD)/stamps/eco
+	@rm -f $(BUILD)/reports/*.slack
 	$(call run,extract,EXTRACT_STAGE=10_route $(OPENROAD) flow/extract.tcl)
-	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+	$(call run,eco_shift_before,ECO_STAGE=10_route ECO_MODE=shift $(OPENROAD) flow/eco_check.tcl)
+	$(call run,eco,ECO_MODE=func $(OPENROAD) flow/eco.tcl)
+	$(call run,eco_shift,ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
+	$(call run,eco_check,ECO_STAGE=11_eco ECO_MODE=func ECO_VERDICT=1 $(OPENROAD) flow/eco_check.tcl)
 
 $(FINAL) &: $(BUILD)/stamps/final
 	$(call run,final,$(OPENROAD) flow/finish.tcl)

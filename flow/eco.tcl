@@ -4,10 +4,19 @@
 # ============================================================================
 
 source flow/lib.tcl
+source flow/eco_slack.tcl
+
+# One round for each mode. The functional round trims the clock and mends
+# slew, capacitance, setup and hold; the shift round then mends the scan
+# chains' hold, which the trims and the detailed routes can break and which
+# functional constraints do not time.
+set mode   [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set input  [dict get {func 10_route shift 11_1_eco} $mode]
+set output [dict get {func 11_1_eco shift 11_eco} $mode]
 
 set ::clock_tree_built 1
 lappend corners typical tt_025C_1v80 nom
-open_stage 10_route
+open_stage $input $mode
 set_dont_use [get_lib_cells */${cell_prefix}__and2_0]
 
 # Four threads, fixed so that runs repeat exactly
@@ -16,33 +25,6 @@ set_thread_count 4
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
-# Worst slack, total negative slack and failing endpoints of each corner
-proc corner_slack {} {
-    set figures {}
-    foreach {corner library rules} $::corners {
-        set row [list $corner $library]
-        foreach limit {max min} {
-            set failing [find_timing_paths -path_delay $limit -corner $corner -slack_max 0 \
-                -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-            lappend row [worst_slack -corner $corner -$limit] [total_negative_slack -corner $corner -$limit] \
-                [llength $failing]
-        }
-        lappend figures $row
-    }
-    return $figures
-}
-
-proc format_slack {figures} {
-    set lines [list [format "%-8s %-14s %10s %10s %9s %10s %10s %9s" \
-        corner library "setup wns" "setup tns" endpoints "hold wns" "hold tns" endpoints]]
-    foreach row $figures {
-        lassign $row corner library setup_wns setup_tns setup_count hold_wns hold_tns hold_count
-        lappend lines [format "%-8s %-14s %10.3f %10.3f %9d %10.3f %10.3f %9d" \
-            $corner $library $setup_wns $setup_tns $setup_count $hold_wns $hold_tns $hold_count]
-    }
-    return [join $lines \n]
-}
-
 # Pins over their slew or capacitance limit at any corner
 proc electrical_misses {} {
     sta::redirect_string_begin
@@ -66,7 +48,7 @@ proc antenna_nets {report} {
 }
 
 proc routing_violations {} {
-    set handle [open $::build/reports/11_eco_drc.rpt]
+    set handle [open $::build/reports/${::output}_drc.rpt]
     set count [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
     return $count
@@ -187,19 +169,32 @@ set access_rerouted {}
 # ----------------------------------------------------------------------------
 # Before
 # ----------------------------------------------------------------------------
-# The SPEF files come from flow/extract.tcl, since extraction in this
-# session would leave the router diagonal wires (DRT-1010). The reader drops
-# a few nodes of the record port nets whose registers carry the port's name
+# The routed block's SPEF files come from flow/extract.tcl, since extraction
+# in this session would leave the router diagonal wires (DRT-1010), and the
+# shift round reads those of the functional round. The reader drops a few
+# nodes of the record port nets whose registers carry the port's name
 # (STA-1652), which the final stage renames.
 foreach {corner library rules} $corners {
-    read_spef -corner $corner $build/10_route_$corner.spef
+    read_spef -corner $corner $build/${input}_$corner.spef
 }
 
 set before          [corner_slack]
 set misses_before   [electrical_misses]
-set antennas_before [antenna_nets $build/reports/11_antennas_before.rpt]
-puts "eco: before\n[format_slack $before]"
+set antennas_before [antenna_nets $build/reports/${output}_antennas_before.rpt]
+write_slack $input $mode $before
+puts "eco: $mode mode before\n[format_slack $before]"
 puts "eco: [llength $misses_before] slew and capacitance misses, [llength $antennas_before] antenna nets"
+
+# A shift round with no hold miss passes the block on unchanged.
+if {$mode eq "shift" && [worst_slack -min] >= 0} {
+    file copy -force $build/$input.odb $build/$output.odb
+    foreach {corner library rules} $corners {
+        file copy -force $build/${input}_$corner.spef $build/${output}_$corner.spef
+    }
+    write_slack $output $mode $before
+    puts "eco: shift hold met, $input passed on as $output"
+    exit 0
+}
 
 # ----------------------------------------------------------------------------
 # Edits
@@ -238,82 +233,86 @@ global_route -start_incremental
 # that. The placement is legal here, so this run moves nothing.
 detailed_placement
 
-# Clock trims
-# Delay cells in front of the clk_core gates whose sinks the routed trunk
-# brings early, chosen on the extracted parasitics (flow/clock_trim.tcl).
-source flow/trunk_plan.tcl
-source flow/clock_trim.tcl
-set trims [clock_trim]
+# Functional edits
+set trims {}
+set macro_buffers 0
+if {$mode eq "func"} {
+    # Clock trims
+    # Delay cells in front of the clk_core gates whose sinks the routed trunk
+    # brings early, chosen on the extracted parasitics (flow/clock_trim.tcl).
+    source flow/trunk_plan.tcl
+    source flow/clock_trim.tcl
+    set trims [clock_trim]
 
-# Macro outputs
-# A macro's pin cannot be resized, so a pin over its limit gets a buffer
-# 4 um outside the macro edge nearest to it, which then drives the old wire.
-set macro_pins [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                set name [string map {\\[ [ \\] ]} [$inst getName]]/[[$iterm getMTerm] getName]
-                dict set macro_pins $name $iterm
+    # Macro outputs
+    # A macro's pin cannot be resized, so a pin over its limit gets a buffer
+    # 4 um outside the macro edge nearest to it, which then drives the old wire.
+    set macro_pins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set name [string map {\\[ [ \\] ]} [$inst getName]]/[[$iterm getMTerm] getName]
+                    dict set macro_pins $name $iterm
+                }
             }
         }
     }
-}
-set gap [ord::microns_to_dbu 4.0]
-set macro_buffers 0
-foreach pin [lsort -unique $misses_before] {
-    if {![dict exists $macro_pins $pin]} {
-        continue
-    }
-    set iterm [dict get $macro_pins $pin]
-    set net   [sta::find_net [[$iterm getNet] getName]]
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell ${cell_prefix}__buf_4 -net $net \
-        -buffer_name eco_macro_buf -net_name eco_macro_net]]
-    set pin_box   [$iterm getBBox]
-    set macro_box [[$iterm getInst] getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best {}
-    foreach {distance point} [list \
-        [expr {$x - [$macro_box xMin]}] [list [expr {[$macro_box xMin] - $gap}] $y] \
-        [expr {[$macro_box xMax] - $x}] [list [expr {[$macro_box xMax] + $gap}] $y] \
-        [expr {$y - [$macro_box yMin]}] [list $x [expr {[$macro_box yMin] - $gap}]] \
-        [expr {[$macro_box yMax] - $y}] [list $x [expr {[$macro_box yMax] + $gap}]]] {
-        if {$best eq {} || $distance < [lindex $best 0]} {
-            set best [list $distance $point]
+    set gap [ord::microns_to_dbu 4.0]
+    foreach pin [lsort -unique $misses_before] {
+        if {![dict exists $macro_pins $pin]} {
+            continue
         }
+        set iterm [dict get $macro_pins $pin]
+        set net   [sta::find_net [[$iterm getNet] getName]]
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell ${cell_prefix}__buf_4 -net $net \
+            -buffer_name eco_macro_buf -net_name eco_macro_net]]
+        set pin_box   [$iterm getBBox]
+        set macro_box [[$iterm getInst] getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set best {}
+        foreach {distance point} [list \
+            [expr {$x - [$macro_box xMin]}] [list [expr {[$macro_box xMin] - $gap}] $y] \
+            [expr {[$macro_box xMax] - $x}] [list [expr {[$macro_box xMax] + $gap}] $y] \
+            [expr {$y - [$macro_box yMin]}] [list $x [expr {[$macro_box yMin] - $gap}]] \
+            [expr {[$macro_box yMax] - $y}] [list $x [expr {[$macro_box yMax] + $gap}]]] {
+            if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance $point]
+            }
+        }
+        $buffer setLocation {*}[lindex $best 1]
+        $buffer setPlacementStatus PLACED
+        puts "eco: $pin buffered by [$buffer getName]"
+        incr macro_buffers
     }
-    $buffer setLocation {*}[lindex $best 1]
-    $buffer setPlacementStatus PLACED
-    puts "eco: $pin buffered by [$buffer getName]"
-    incr macro_buffers
-}
 
-# Slew and capacitance
-# repair_design warns that it has no estimated parasitics (EST-0027) and
-# times the extracted ones. With the source that repair_timing sets on a
-# routed block, it stopped on a net whose global route it could not rebuild
-# (RSZ-0074).
-repair_design
+    # Slew and capacitance
+    # repair_design warns that it has no estimated parasitics (EST-0027) and
+    # times the extracted ones. With the source that repair_timing sets on a
+    # routed block, it stopped on a net whose global route it could not rebuild
+    # (RSZ-0074).
+    repair_design
 
-# Setup
-# Cells are resized in place first, with a margin for the change of the
-# rerouted nets' wires. Buffers go in only where resizing leaves an endpoint
-# failing, because repair sees no wire on the nets that a buffer makes
-# (EST-0027): a buffer that split loads off a net on run r12's routes drove
-# 100 fF against its 80 fF limit once routed.
-set eco_setup_margin 0.05
-repair_timing -setup -sequence sizeup -setup_margin $eco_setup_margin -repair_tns 100
-puts [format "eco: setup wns %.3f ns after resizing" [worst_slack -max]]
-if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
-        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-    puts [format "eco: setup wns %.3f ns after buffering" [worst_slack -max]]
+    # Setup
+    # Cells are resized in place first, with a margin for the change of the
+    # rerouted nets' wires. Buffers go in only where resizing leaves an endpoint
+    # failing, because repair sees no wire on the nets that a buffer makes
+    # (EST-0027): a buffer that split loads off a net on run r12's routes drove
+    # 100 fF against its 80 fF limit once routed.
+    set eco_setup_margin 0.05
+    repair_timing -setup -sequence sizeup -setup_margin $eco_setup_margin -repair_tns 100
+    puts [format "eco: setup wns %.3f ns after resizing" [worst_slack -max]]
+    if {[worst_slack -max] < 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+            -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+        puts [format "eco: setup wns %.3f ns after buffering" [worst_slack -max]]
+    }
 }
 
 # Hold
-# Hold repair runs only when an endpoint misses. It then takes every
-# endpoint under its margin.
+# Hold repair runs only when an endpoint of the round's mode misses. It then
+# takes every endpoint under its margin.
 if {[worst_slack -min] < 0} {
     repair_timing -hold -hold_margin 0.02
 }
@@ -393,7 +392,7 @@ dict for {name net} $changed {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $build/reports/11_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/reports/${output}_congestion.rpt
 
 # The global router reroutes every net that it marked as changed too, so
 # the count is taken from the nets left without wires.
@@ -439,7 +438,7 @@ global_connect
 check_placement -verbose
 
 set route_options [list \
-    -output_drc           $build/reports/11_eco_drc.rpt \
+    -output_drc           $build/reports/${output}_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose              1]
 route_block
@@ -463,7 +462,7 @@ foreach net [$block getNets] {
         lappend kept_untouched $net
     }
 }
-set antennas [antenna_nets $build/reports/11_antennas.rpt]
+set antennas [antenna_nets $build/reports/${output}_antennas.rpt]
 set diodes   0
 set round    0
 while {$round < 3 && [llength $antennas]} {
@@ -498,7 +497,7 @@ while {$round < 3 && [llength $antennas]} {
     }
     set diodes $total
     route_block
-    set antennas [antenna_nets $build/reports/11_antennas.rpt]
+    set antennas [antenna_nets $build/reports/${output}_antennas.rpt]
 }
 
 # ----------------------------------------------------------------------------
@@ -506,13 +505,13 @@ while {$round < 3 && [llength $antennas]} {
 # ----------------------------------------------------------------------------
 global_connect
 check_placement -verbose
-check_constraints 11_eco
+check_constraints $output
 check_macros
 check_supplies
 set violations [routing_violations]
 set routed     [design_is_routed -verbose]
 set cut        [cut_trunks]
-save_stage 11_eco
+save_stage $output
 
 # ----------------------------------------------------------------------------
 # After
@@ -521,38 +520,25 @@ save_stage 11_eco
 foreach {corner library rules} $corners {
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file [format $rc_rules $rules]
-    write_spef $build/11_eco_$corner.spef
+    write_spef $build/${output}_$corner.spef
 }
 foreach {corner library rules} $corners {
-    read_spef -corner $corner $build/11_eco_$corner.spef
+    read_spef -corner $corner $build/${output}_$corner.spef
 }
 set after        [corner_slack]
 set misses_after [electrical_misses]
-puts "eco: after\n[format_slack $after]"
+write_slack $output $mode $after
+puts "eco: $mode mode after\n[format_slack $after]"
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-# A miss that grows, a new miss, more failing endpoints, or a routing or
-# antenna fault that was not there before makes the round worse. A met
-# slack that shrinks but stays met does not.
-set worse {}
-foreach row_before $before row_after $after {
-    lassign $row_before corner library
-    foreach {check index} {setup 2 hold 5} {
-        lassign [lrange $row_before $index end] wns_before tns_before count_before
-        lassign [lrange $row_after  $index end] wns_after  tns_after  count_after
-        if {round($wns_after * 1000) < round(min($wns_before, 0) * 1000)} {
-            lappend worse [format "%s %s wns %.3f ns, was %.3f ns" $corner $check $wns_after $wns_before]
-        }
-        if {round($tns_after * 1000) < round($tns_before * 1000)} {
-            lappend worse [format "%s %s tns %.3f ns, was %.3f ns" $corner $check $tns_after $tns_before]
-        }
-        if {$count_after > $count_before} {
-            lappend worse "$corner $check failing endpoints $count_after, was $count_before"
-        }
-    }
-}
+# Slack in the round's mode follows the rule of flow/eco_slack.tcl. More
+# slew or capacitance misses, or a routing or antenna fault that was not
+# there before, also make the round worse. The other mode is judged on the
+# stage's input and output by flow/eco_check.tcl.
+check_slack_rule
+set worse [slack_worse $mode $before $after]
 if {[llength $misses_after] > [llength $misses_before]} {
     lappend worse "slew and capacitance misses [llength $misses_after], was [llength $misses_before]"
 }
@@ -566,9 +552,9 @@ if {[llength $antennas] > [llength $antennas_before]} {
     lappend worse "antenna nets [llength $antennas], was [llength $antennas_before]"
 }
 
-set handle [open $build/reports/11_eco.rpt w]
-puts $handle "before, extracted from 10_route\n[format_slack $before]\n"
-puts $handle "after, extracted from 11_eco\n[format_slack $after]\n"
+set handle [open $build/reports/$output.rpt w]
+puts $handle "$mode mode before, extracted from $input\n[format_slack $before]\n"
+puts $handle "$mode mode after, extracted from $output\n[format_slack $after]\n"
 puts $handle [format "%-36s %8s %8s" "" before after]
 puts $handle [format "%-36s %8d %8d" "slew and capacitance misses" [llength $misses_before] [llength $misses_after]]
 puts $handle [format "%-36s %8d %8d" "antenna nets" [llength $antennas_before] [llength $antennas]]
@@ -604,10 +590,10 @@ puts "eco: [llength $rerouted] nets rerouted, $violations routing violations, [l
 
 # A worse block is kept aside for inspection, so that no later stage reads it.
 if {[llength $worse]} {
-    file rename -force $build/11_eco.odb $build/11_eco_rejected.odb
+    file rename -force $build/$output.odb $build/${output}_rejected.odb
     foreach line $worse {
         puts "ERROR: eco: worse after the round: $line"
     }
-    puts "ERROR: eco: the block is kept as 11_eco_rejected.odb, see $build/reports/11_eco.rpt"
+    puts "ERROR: eco: the block is kept as ${output}_rejected.odb, see $build/reports/$output.rpt"
     exit 1
 }

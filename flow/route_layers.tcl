@@ -34,6 +34,7 @@ proc route_layers {} {
 # route lost up to 0.12 ns of hold against the global routes' estimate, with
 # the trunk on met1 and met2, so the sessions used 0.15 ns. On run r15, with
 # the trunk on met3 and met4, 1,071 endpoints lay within 0.15 ns and the
-# repair spent 50 minutes on one core. The margin is now 0.10 ns, and hold
-# that the detailed routes lose beyond it is left to the ECO stage.
+# repair spent 50 minutes on one core. The margin is now 0.10 ns. Hold that
+# the detailed routes lose beyond it is repaired by the ECO stage, in the
+# functional and the shift mode.
 set route_hold_margin 0.10

@@ -168,7 +168,7 @@ $(eval $(call stamp,global_route,$(BUILD)/10_1_timing.odb flow/global_route_ante
     flow/global_route_hold.tcl flow/route_layers.tcl flow/route_repair.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
 $(eval $(call stamp,route,$(BUILD)/10_global_route.odb flow/route.tcl flow/route_antennas.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,eco,$(BUILD)/10_route.odb flow/extract.tcl flow/eco.tcl flow/eco_slack.tcl flow/eco_check.tcl \
-    flow/clock_trim.tcl flow/trunk_plan.tcl flow/route_layers.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
+    flow/clock_trim.tcl flow/clock_skew.tcl flow/trunk_plan.tcl flow/route_layers.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
 $(eval $(call stamp,final,$(BUILD)/11_eco.odb flow/finish.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def scripts/stream_gds.py))
 $(eval $(call stamp,abstract,$(BUILD)/6_final.odb scripts/view_abstract.tcl $(LIBRARY)))

@@ -532,18 +532,29 @@ leaf buffer, and never past that room.
 The routed trunk departs from the placement estimate branch by branch, while the sinks below one gate stay within
 about 0.1 ns of each other. The ECO stage on the routed block therefore trims clk_core on its extracted parasitics
 (``flow/clock_trim.tcl``): a clock delay cell, ``clkbuf_1`` to ``clkdlybuf4s50_1``, goes in front of each gate whose
-sinks come early, so that every sink lies within 0.55 ns below the latest sink of the block and each region's mean
-reaches 3.05 ns, 0.10 ns above the lower edge of the planned band. No gate's latest sink may pass the latest sink of
-the block. A gate is only ever delayed, so the trims move regions toward the planned mean and pad none to the latest
-region.
+sinks come early, so that the late arrival of every sink lies within the trim window of 0.40 ns below that of the
+latest sink of the block, and each region's mean reaches 3.05 ns, 0.10 ns above the lower edge of the planned band.
+No gate's latest sink may pass the latest sink of the block, and that sink is held to 3.40 ns. A gate is only ever
+delayed, so the trims move regions toward the planned mean and pad none to the latest region.
 
 Insertion delay is the latest clock arrival at a register or macro clock pin at ss_100C_1v60 with the 5% late derate
-on cells and wires, counted from the clock pin with the ``clkbuf_8`` driver that the constraints give it. Skew is the
-latest minus the earliest such arrival over the sinks of one clock, both with the late derate, for every gate open
-and for each region open alone with the always-on sinks. The planned mean latency of every region is 3.20 ns. It was
-set from the first trial of this trunk at the clock tree stage (run r13), where the region means lay between 3.13 and
-3.28 ns with placement parasitics: about 2.15 ns of trunk to the gates, 0.45 ns of gate and 0.40 ns of leaf, with the
-derate. The planned latencies at the slow corner are given below.
+on cells and wires, counted from the clock pin with the ``clkbuf_8`` driver that the constraints give it. Skew is
+counted as a setup skew report counts it: the late arrival at one sink minus the early arrival (5% early derate) at
+another, less the difference between the late and the early arrival at the last pin that the two clock paths share.
+It is the largest such value over the sinks of one clock, for every gate open and for each region open alone with the
+always-on sinks. Clock gate pins are not sinks.
+
+The derates take a share of the skew limit that no trim can remove. At one corner a sink's early arrival is 0.95/1.05
+of its late one, so the skew of two sinks is the difference of their late arrivals plus 0.095 of the earlier sink's
+late arrival beyond the last shared pin. Sinks in opposite halves of the strip share only the root inverter, whose
+output switches at 0.26 ns. With the latest sink at 3.40 ns and the earliest at the foot of a window W, the skew is
+W + 0.095 x (3.40 - W - 0.26) ns, which reaches 0.7 ns at W = 0.44 ns. The derates then take 0.26 ns of the limit.
+The trim window of 0.40 ns leaves 0.04 ns for the tap nets that the ECO stage routes again after the trims.
+
+The planned mean latency of every region, a mean of late arrivals, is 3.20 ns. It was set from the first trial of
+this trunk at the clock tree stage (run r13), where the region means lay between 3.13 and 3.28 ns with placement
+parasitics: about 2.15 ns of trunk to the gates, 0.45 ns of gate and 0.40 ns of leaf, with the derate. The planned
+latencies at the slow corner are given below.
 
 ========  ==================  ==================  ==============================================
 Clock     Insertion delay     Skew                Region mean latency

@@ -13,7 +13,8 @@
 # are known: a clock delay cell goes in front of the gate's clock pin, chosen
 # on the extracted parasitics of the routed block, so that
 #   - every region's mean comes up to the plan's band with some margin,
-#   - every sink comes within the skew window below the latest sink,
+#   - every sink's late arrival comes within the window below the latest
+#     sink's,
 #   - no gate's latest sink passes the latest sink of the block.
 # A gate is only ever delayed, never sped up, and the latest sink stays
 # where it was, so the trims move regions toward the plan's latency and pad
@@ -24,16 +25,19 @@
 # Parasitics must be the extracted ones of the routed block, read into every
 # corner before clock_trim runs.
 
+source flow/clock_skew.tcl
+
 # Clock delay cells, tried from the shortest delay up
 set trim_cells {clkbuf_1 clkbuf_2 clkdlybuf4s15_2 clkdlybuf4s15_1 clkdlybuf4s18_2 clkdlybuf4s18_1
     clkdlybuf4s25_2 clkdlybuf4s25_1 clkdlybuf4s50_2 clkdlybuf4s50_1}
 
-# Margins (ns): the window that every sink must reach below the latest one,
-# and how far above the band's lower edge each region's mean is aimed. The
-# shortest trim adds about 0.18 ns at ss_100C_1v60, so a gate is lifted
-# toward its region's aim only when it wants 0.09 ns or more, and the
-# window is kept 0.15 ns inside the skew limit.
-set trim_window      0.55
+# Margins (ns): the window of late arrivals that every sink must reach below
+# the latest one, and how far above the band's lower edge each region's mean
+# is aimed. The window holds the structural part of the skew limit, and the
+# 5% derates take the rest, because skew pairs a late arrival with an early
+# one. The shortest trim adds about 0.18 ns at ss_100C_1v60, so a gate is
+# lifted toward its region's aim only when it wants 0.09 ns or more.
+set trim_window      0.40
 set trim_mean_margin 0.10
 
 proc trim_pin_name {iterm} {
@@ -92,30 +96,33 @@ proc trim_gates {} {
     return $gates
 }
 
+# Late arrival, which places a sink in the window
 proc trim_latency {pin} {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
-        error "no clock arrival at [get_full_name $pin]"
-    }
-    return $arrival
+    return [lindex [clock_pin_arrivals $pin] 0]
 }
 
-# Latency range and region means of the gates' sinks: {min max {region mean ...}}
+# Late arrival range and region means of the gates' sinks, with their skew
+# by the early and late arrivals: {min max {region mean ...}}
 proc trim_figures {gates label} {
+    array unset ::clock_tree_paths
     set all {}
+    set sinks {}
     set latencies {}
     dict for {inst info} $gates {
         lassign $info region pins
         foreach pin $pins {
-            set latency [trim_latency $pin]
+            set sink [clock_sink $pin]
+            set latency [lindex $sink 0]
+            lappend sinks $sink
             lappend all $latency
             dict lappend latencies $region $latency
         }
     }
     set low  [tcl::mathfunc::min {*}$all]
     set high [tcl::mathfunc::max {*}$all]
-    puts [format "trim: %s, %d sinks, latency %.3f to %.3f ns, skew %.3f ns" $label [llength $all] $low $high \
-        [expr {$high - $low}]]
+    lassign [credited_skew $sinks] skew latest early
+    puts [format "trim: %s, %d sinks, latency %.3f to %.3f ns (early from %.3f ns), skew %.3f ns" $label \
+        [llength $all] $low $high $early $skew]
     set means {}
     foreach region [lsort [dict keys $latencies]] {
         set values [dict get $latencies $region]

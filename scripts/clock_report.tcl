@@ -71,10 +71,13 @@ puts "INFO database $database at ss_100C_1v60, func mode, propagated clocks"
 # ----------------------------------------------------------------------------
 # Sinks and latencies
 # ----------------------------------------------------------------------------
-# Latency is the late rise arrival at a register or macro clock pin, with the
-# SDC's derates. It includes the delay of the clkbuf_8 that the SDC drives
-# the port with, which is printed beside it. Skew is the spread of the
-# latencies over the sinks that are clocked.
+# A sink's latency is its late rise arrival at a register or macro clock
+# pin, with the SDC's derates. It includes the delay of the clkbuf_8 that
+# the SDC drives the port with, which is printed beside it. Skew pairs one
+# sink's late arrival with another's early arrival and credits the path
+# they share (flow/clock_skew.tcl).
+source flow/clock_skew.tcl
+
 proc sink_latencies {clock} {
     set result {}
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -82,11 +85,7 @@ proc sink_latencies {clock} {
         if {[string match "*__sdlclkp_*" [get_property $cell ref_name]]} {
             continue
         }
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
-            error "no clock arrival at [get_full_name $pin]"
-        }
-        dict set result [sta::sta_to_db_pin $pin] $arrival
+        dict set result [sta::sta_to_db_pin $pin] [clock_sink $pin]
     }
     if {[dict size $result] == 0} {
         error "no sinks of $clock"
@@ -94,15 +93,17 @@ proc sink_latencies {clock} {
     return $result
 }
 
-proc spread {latencies} {
-    set values [dict values $latencies]
-    set high [tcl::mathfunc::max {*}$values]
-    set low  [tcl::mathfunc::min {*}$values]
+# Latest late arrival, skew, mean late arrival, earliest late and earliest
+# early arrival
+proc spread {sinks} {
+    set values [dict values $sinks]
+    set lates [lmap value $values {lindex $value 0}]
     set total 0.0
-    foreach value $values {
-        set total [expr {$total + $value}]
+    foreach late $lates {
+        set total [expr {$total + $late}]
     }
-    return [list $high [expr {$high - $low}] [expr {$total / [llength $values]}] $low]
+    lassign [credited_skew $values] skew high early
+    return [list $high $skew [expr {$total / [llength $lates]}] [tcl::mathfunc::min {*}$lates] $early]
 }
 
 # ----------------------------------------------------------------------------
@@ -216,13 +217,13 @@ dict for {iterm latency} $core_latency {
 # ----------------------------------------------------------------------------
 # clk_core figures
 # ----------------------------------------------------------------------------
-lassign [spread $core_latency] insertion skew mean low
-puts [format "INFO clk_core sinks %d, latency %.3f to %.3f ns, %.3f ns of it to the port's first load" \
-    [dict size $core_latency] $low $insertion [port_load_arrival clk_core]]
+lassign [spread $core_latency] insertion skew mean low early
+puts [format "INFO clk_core sinks %d, latency %.3f to %.3f ns (early from %.3f ns), %.3f ns of it to the port's first load" \
+    [dict size $core_latency] $low $insertion $early [port_load_arrival clk_core]]
 figure clk_core_insertion_ns $insertion max $trunk_insertion
 figure clk_core_skew_ns $skew max $trunk_skew
 
-# A sink's latency does not depend on which gates are open, so a set of open
+# A sink's arrivals do not depend on which gates are open, so a set of open
 # gates only chooses the sinks. Every set holds the always-on sinks, so all
 # gates open bounds every set. Each region is also reported open alone, with
 # the always-on sinks, and always_on alone stands for every gate closed.
@@ -235,8 +236,9 @@ foreach {region gate tap} $trunk_regions {
         error "region $region has no sinks"
     }
     set own [dict get $region_latency $region]
-    lassign [spread $own] high width mean low
-    puts [format "INFO region %-10s sinks %5d, latency %.3f to %.3f ns" $region [dict size $own] $low $high]
+    lassign [spread $own] high width mean low early
+    puts [format "INFO region %-10s sinks %5d, latency %.3f to %.3f ns (early from %.3f ns), skew %.3f ns" $region \
+        [dict size $own] $low $high $early $width]
     figure clk_core_${region}_mean_ns $mean within [list $trunk_latency $trunk_tolerance]
 
     lassign [spread [dict merge $always_on $own]] insertion skew
@@ -253,9 +255,9 @@ set column_insertion 3.0
 set column_skew      0.6
 
 set column_latency [sink_latencies clk_col]
-lassign [spread $column_latency] insertion skew mean low
-puts [format "INFO clk_col sinks %d, latency %.3f to %.3f ns, %.3f ns of it to the port's first load" \
-    [dict size $column_latency] $low $insertion [port_load_arrival clk_col]]
+lassign [spread $column_latency] insertion skew mean low early
+puts [format "INFO clk_col sinks %d, latency %.3f to %.3f ns (early from %.3f ns), %.3f ns of it to the port's first load" \
+    [dict size $column_latency] $low $insertion $early [port_load_arrival clk_col]]
 figure clk_col_insertion_ns $insertion max $column_insertion
 figure clk_col_skew_ns $skew max $column_skew
 

@@ -55,15 +55,18 @@ give the top-level owner the pins, clocks, budgets, grid and open misses.
 Since run r24, the ECO stage on the routed block trims clk_core on extracted parasitics and takes the last slew and
 capacitance misses, and the route stage's antenna rounds all keep a 10% margin. Runs r26 and r27 tried these on
 r24's databases (`runs/r25_trims_and_antenna_rounds.rst`): the trims took clk_core skew from 1.066 to 0.575 ns on the
-trim step's own timing, and the route stage ended with no antenna net, but neither run reached sign-off. Idle power
+trim step's own timing, by late arrivals alone, and the route stage ended with no antenna net, but neither run
+reached sign-off. Idle power
 has had three changes since, each measured at the clock tree stage on placement parasitics
 (`runs/r28_clean_rebuild_idle_power.rst`, `runs/r29_r32_idle_power.rst`): the registers region (commit `124029f`,
 run r29: 15.87% against run r28's 18.52%), the link threshold copies on the link region clock with smaller
 always-on leaves (commit `5831be1`, trial run r30: 15.14%), and the access region for the AHB bridge's data
 registers (commit `b7b3d84`, run r32: 14.62%, within the 15% limit at this stage). Each passed the bench, coverage, mutants and the gate-level runs
-on its synthesis netlist. At run r32's clock tree stage every clk_core target is met (insertion 3.402 ns, skew
-0.537 ns, region means 3.075 to 3.233 ns), while clk_col reads 3.116 ns and 0.698 ns against 3.0 and 0.6 ns, as it
-has at this stage since run r28; run r24 met clk_col on its routed block. Run r29 carried commit `124029f` into the
+on its synthesis netlist. At run r32's clock tree stage clk_core insertion (3.402 ns), region means (3.075 to
+3.233 ns) and skew by late arrivals alone (0.537 ns) are met, while clk_col reads 3.116 ns and 0.698 ns against 3.0
+and 0.6 ns, as it has at this stage since run r28; run r24 met clk_col on its routed block. Skew is now measured as
+the Block Specification, section 9.3, gives it, late against early arrivals with the common path credited, and the
+clock tree stage of commit `888379b` reads 0.764 ns on clk_core and 0.928 ns on clk_col that way. Run r29 carried commit `124029f` into the
 route stage and ended its global route stage at -1.907 ns of setup, against run r28's -0.168 ns, on the merger to
 engine hit paths, whose two long wires the placement decides. No whole `make signoff` has run since r24, on a
 machine that runs each stage about 2.3 times slower than r24's, so the figures of the table above are still run

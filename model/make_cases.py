@@ -155,7 +155,8 @@ class Segment:
     send them, because the segment uses one link at a time.
     """
 
-    def __init__(self, window, late, members, threshold, flush, directed=False, ordered=False):
+    def __init__(self, window, late, members, threshold, flush, directed=False, ordered=False, coefficients=None,
+                 curve=None):
         self.directed = directed
         self.ordered = ordered
         self.window = window
@@ -163,6 +164,8 @@ class Segment:
         self.members = members
         self.threshold = threshold
         self.flush = flush
+        self.coefficients = coefficients
+        self.curve = curve
 
 
 def pause_cycles(flush):
@@ -450,8 +453,14 @@ class Case:
 # ----------------------------------------------------------------------------
 
 
+def tables(case, segment_index):
+    """Coefficient words and walk curve in use during a segment."""
+    segment = case.segments[segment_index]
+    return segment.coefficients or case.coefficients, segment.curve or case.curve
+
+
 def raw_word(case, hit, coefficients=None):
-    coefficients = coefficients or case.coefficients
+    coefficients = coefficients or tables(case, hit.segment)[0]
     if hit.kind == "hit":
         _, _, time_offset, _ = model.unpack_coefficient(coefficients[(hit.column, hit.row)])
     else:
@@ -463,7 +472,8 @@ def calibrated(case, hits, coefficients=None):
     """Calibrate with the given coefficients the words that the links carry."""
     result = []
     for index, hit in hits:
-        calibration = model.Calibration(coefficients or case.coefficients, case.segments[hit.segment].threshold)
+        calibration = model.Calibration(coefficients or tables(case, hit.segment)[0],
+                                        case.segments[hit.segment].threshold)
         value = calibration.calibrate(hit.link, raw_word(case, hit), tag=index)
         if value is not None:
             result.append(value)
@@ -474,13 +484,14 @@ def run_segment(case, segment_index, order_keys):
     segment = case.segments[segment_index]
     members = [(i, h) for i, h in enumerate(case.hits) if h.segment == segment_index]
     members.sort(key=lambda pair: order_keys[pair[0]])
-    calibration = model.Calibration(case.coefficients, segment.threshold)
+    coefficients, curve = tables(case, segment_index)
+    calibration = model.Calibration(coefficients, segment.threshold)
     merged = []
     for index, hit in members:
         value = calibration.calibrate(hit.link, raw_word(case, hit), tag=index)
         if value is not None:
             merged.append(value)
-    engine = model.cluster_hits(merged, case.curve, case.slots, segment.window, segment.late, segment.members)
+    engine = model.cluster_hits(merged, curve, case.slots, segment.window, segment.late, segment.members)
     return engine, calibration
 
 
@@ -506,8 +517,11 @@ def record_multiset(engine):
     return sorted(record.key() for record in engine.records)
 
 
-def prove(case):
-    """Cluster every segment in time order and in shuffled arrival orders; all must agree."""
+def prove(case, counted_from=0):
+    """Cluster every segment in time order and in shuffled arrival orders; all must agree.
+
+    The totals cover the segments from counted_from on.
+    """
     totals = {"hits": 0, "clusters": 0, "lost": 0, "multi": 0, "dropped": 0, "column": [0] * 8}
     engines = []
     for segment_index, segment in enumerate(case.segments):
@@ -528,6 +542,9 @@ def prove(case):
                     raise SystemExit("%s: segment %d depends on merge order (trial %d)"
                                      % (case.name, segment_index, trial))
             assert engine.peak_open <= case.slots - 4, (case.name, segment_index, engine.peak_open)
+        engines.append(engine)
+        if segment_index < counted_from:
+            continue
         totals["hits"] += engine.hit_count
         totals["clusters"] += engine.cluster_count
         totals["lost"] += engine.lost_count
@@ -535,7 +552,6 @@ def prove(case):
         totals["dropped"] += calibration.threshold_count
         for link in range(8):
             totals["column"][link] += calibration.column_errors[link]
-        engines.append(engine)
     return engines, totals
 
 
@@ -574,7 +590,7 @@ def cluster_record(case, hits, coefficients=None, curve=None):
     segment = case.segments[hits[0][1].segment]
     values = calibrated(case, hits, coefficients)
     values.sort(key=lambda h: (case.hits[h.tag].time, h.tag))
-    return model.single_record(values, curve or case.curve, case.slots, segment.members)
+    return model.single_record(values, curve or tables(case, hits[0][1].segment)[1], case.slots, segment.members)
 
 
 def expected_groups(case):
@@ -647,7 +663,7 @@ def header(case, what):
 
 
 def write_case(case, folder):
-    engines, totals = prove(case)
+    engines, totals = prove(case, case.params.get("counted_from", 0))
     check_intent(case, engines)
     check_quiet_gaps(case)
     groups = expected_groups(case)
@@ -846,6 +862,10 @@ def build_reset(domain):
         short_resets(case, cycle, sites)
     if domain == "ahb":
         case.params["test_reset"] = 1
+
+    # merger order after a column reset, behind a link whose catch-up flag stays set
+    if domain == "col":
+        append_part(case, merger_catchup(), event_base=7)
     return case
 
 
@@ -1102,6 +1122,9 @@ def build_backpressure():
 
     # every slot taken behind the held output for 1 ms
     stale_output_held(case, case.last_cycle() + pause_cycles(flush) + 40)
+
+    # merger order after the output is held now and then
+    append_part(case, merger_ready())
     return case
 
 
@@ -2177,6 +2200,246 @@ def flush_lowered_late(case, cycle):
     case.write(end + 300, REGISTER_CTRL, CTRL_MEMBERS if members else 0)
     case.watchdog_us += 900
     return end + 400
+
+# ----------------------------------------------------------------------------
+# Merger order while it waits
+# ----------------------------------------------------------------------------
+
+CATCHUP_VALUES = (64, 160, 255)
+TICK_PERIOD    = (16, 21)
+
+# Periods of link 7 in a round, the first ones with groups on link 0
+CATCHUP_ROUND  = 8
+CATCHUP_BURST  = 4
+CATCHUP_BURSTS = 2
+
+# Stretches of link cycles, hits per link cycle, core cycles of each output
+# hold and link cycles between holds
+READY_STRETCHES = 8
+READY_LENGTH    = 2400
+READY_RATE      = (0.5, 0.6)
+READY_HOLD      = (200, 600)
+READY_GAP       = (50, 150)
+
+# AHB writes of a part's own tables, in link cycles each
+TABLE_WRITE_CYCLES = 16
+
+
+def group_times(case, cycles, spread):
+    """Times at the edges of the given link cycles, all within spread of each other."""
+    rng = case.rng
+    for _ in range(200):
+        times = [case.time_at(cycle, rng.randint(0, 15)) for cycle in cycles]
+        if max(times) - min(times) <= spread and len(set(times)) == len(times):
+            return times
+    return None
+
+
+def place_block(case, sites, first):
+    """Four hits of a 2x2 block at four link cycles from first on, times within 48 LSBs."""
+    cycles = [first + j for j in range(4)]
+    times = group_times(case, cycles, 48)
+    for _ in range(20):
+        pixels = case.rng.sample(case.rng.choice(sites), 4)
+        if case.place_cluster(pixels, first, 0, times=times, cycles=cycles) is not None:
+            return
+    raise SystemExit("%s: no free site at cycle %d" % (case.name, first))
+
+
+def merger_catchup():
+    """Groups on link 0 while the merger waits behind link 7, whose catch-up flag a column reset set.
+
+    Link 7 takes a lone hit every 16 to 21 link cycles, so it is never quiet
+    for CATCHUP cycles and its flag stays set. Once the other flags have
+    cleared, link 0 takes two 2x2 groups in each of its periods, one word per
+    edge in time order, in bursts short enough that no link stalls. Words of
+    link 0 queue behind its merger buffer while the merger waits, and every
+    group must still come out whole.
+    """
+    case = Case("merger_catchup", 1201)
+    case.make_palette(24)
+    case.ready = 256
+    case.watchdog_us = 900
+    rng = case.rng
+    sites = case.make_sites([0], 6, straddle=False)
+    ticks = lone_pixels(case, 3, [7])
+    cycle = 40
+    groups = 0
+    for event, catchup in enumerate(CATCHUP_VALUES):
+        set_registers(case, cycle - 20, catchup=catchup)
+        case.action(cycle, ACTION_RESET, event, 300, 400, argument=1)
+
+        # link 7 ticks from shortly after the release, link 0 once the other flags are clear
+        tick = cycle + 60
+        start = tick + 220
+        case.read(start - 20, REGISTER_STATUS, 0x80, 0xFF)  # only link 7 catching up
+        case.action(start - 20, ACTION_STALL_CLEAR, mask=0xFF)
+        number = 0
+        while True:
+            placed = case.place_cluster([ticks[tick % len(ticks)]], tick, 0)
+            assert placed is not None, tick
+            period = rng.randint(*TICK_PERIOD)
+            if tick >= start:
+                if (number % CATCHUP_ROUND) < CATCHUP_BURST:
+                    first = tick + rng.randint(1, 3)
+                    second = first + 4 + rng.randint(1, period - 12)
+                    for group_start in (first, second):
+                        place_block(case, sites, group_start)
+                        groups += 1
+                number += 1
+            tick += period
+            if number == CATCHUP_BURSTS * CATCHUP_ROUND:
+                break
+        case.action(tick, ACTION_STALL_CHECK, data=0, mask=0xFF)
+        cycle = tick + 60
+    print("merger_catchup: %d groups on link 0" % groups)
+    return case
+
+
+def merger_ready():
+    """Random groups of two to five touching hits while the output is held now and then.
+
+    Each stretch draws its groups and holds from a seed of its own. Every word
+    is taken at the edge of its time, and rec_ready is held low for 200 to 600
+    core cycles at a time. The engine then waits for a closing slot, the
+    merger waits behind it, and the links queue words behind their merger
+    buffers. At 0.5 to 0.6 hits per link cycle most links queue more than a
+    buffer holds without reaching link_stall.
+    """
+    case = Case("merger_ready", 1301)
+    case.make_palette(32)
+    case.ready = 256
+    sites = case.make_sites(range(8), 5)
+    seeds = range(1311, 1311 + READY_STRETCHES)
+    case.watchdog_us = 200 + len(seeds) * READY_LENGTH * 25 // 1000
+    cycle = 40
+    groups = 0
+    for seed in seeds:
+        case.rng = random.Random(seed)
+        groups += ready_stretch(case, sites, cycle, cycle + READY_LENGTH)
+        cycle += READY_LENGTH
+    print("merger_ready: %d groups" % groups)
+    return case
+
+
+def ready_stretch(case, sites, start, end):
+    """Groups and output holds from link cycle start to end; returns the number of groups."""
+    rng = case.rng
+    placed = 0
+    hold = start + rng.randint(50, 300)
+    position = float(start)
+    rate = rng.uniform(*READY_RATE)
+    rate_until = start + 200
+    while True:
+        if position >= rate_until:
+            rate = rng.uniform(*READY_RATE)
+            rate_until += 200
+        size = rng.randint(2, 5)
+        position += size / rate * rng.uniform(0.5, 1.5)
+        first = int(position)
+        if first + 6 >= end:
+            break
+
+        # A group of five repeats one pixel, so that every hit touches every other
+        for _ in range(12):
+            pixels = rng.sample(rng.choice(sites), 4)[:size]
+            if size == 5:
+                pixels.append(rng.choice(pixels))
+            rng.shuffle(pixels)
+            cycles = []
+            used = set()
+            for column, _ in pixels:
+                link = column >> 3
+                cycle = first
+                while (link, cycle) in used or not case.free_slot(link, cycle):
+                    cycle += 1
+                used.add((link, cycle))
+                cycles.append(cycle)
+            if max(cycles) - first > 4:
+                continue
+            times = group_times(case, cycles, 60)
+            if times is None:
+                continue
+            if case.place_cluster(pixels, first, 0, times=times, cycles=cycles) is not None:
+                placed += 1
+                break
+
+        # output held now and then
+        while hold <= first:
+            core_cycles = rng.randint(*READY_HOLD)
+            case.action(hold, ACTION_READY, data=0)
+            case.action(hold, ACTION_WAIT, data=int(core_cycles * CORE_NS))
+            case.action(hold, ACTION_READY, data=256)
+            hold += int(core_cycles * CORE_NS / COL_NS) + 1 + rng.randint(*READY_GAP)
+    return placed
+
+
+def append_part(case, part, event_base=0):
+    """Append a case made on its own as the last segments of a run, with its words, times and tables unchanged.
+
+    The part starts once every slot of the run has closed. Its coefficient
+    words and walk entries are written over AHB beforehand, where the run's
+    own tables differ, so that its link words and records are those of the
+    part alone. Its column resets are numbered after the run's own.
+    """
+    for name in ("window", "late", "members", "threshold", "flush"):
+        assert getattr(case.segment, name) == getattr(part.segments[0], name), (case.name, name)
+    coefficients = dict(case.coefficients)
+    coefficients.update(part.coefficients)
+    curve = dict(case.curve)
+    curve.update(part.curve)
+    loads = [(model.bank_address(column, row), word) for (column, row), word in sorted(part.coefficients.items())
+             if case.coefficients.get((column, row)) != word]
+    loads += [(model.walk_address(tot), value) for tot, value in sorted(part.curve.items())
+              if case.curve.get(tot) != value]
+
+    # every slot closed, run counters read, part tables loaded
+    last = case.last_cycle()
+    cycle = last + pause_cycles(case.segment.flush)
+    offset = cycle + TABLE_WRITE_CYCLES * len(loads) + 100
+    quiet(case, cycle, offset + 40)
+    if not all(case.checked.values()):
+        _, totals = prove(case)
+        for name, register in (("lost", REGISTER_LOST), ("multi", REGISTER_MULTI)):
+            if case.checked[name]:
+                case.read(cycle, register, totals[name])
+        case.write(cycle, REGISTER_CTRL, CTRL_CLEAR)
+        case.params["counted_from"] = len(case.segments)
+        case.checked = dict(part.checked)
+    for address, value in loads:
+        case.write(cycle, address, value)
+    case.action(offset, ACTION_READY, data=part.ready)
+
+    # segments, groups, words and actions of the part, moved by offset link cycles
+    first_segment = len(case.segments)
+    first_cluster = len(case.clusters)
+    for segment, start in zip(part.segments, part.segment_start):
+        values = dict(vars(segment))
+        values.update(coefficients=coefficients, curve=curve)
+        case.segments.append(Segment(**values))
+        case.segment_start.append(start + offset)
+    for cluster in part.clusters:
+        moved = Cluster([], cluster.segment + first_segment)
+        for name in ("mode", "alternatives", "multi", "record"):
+            if hasattr(cluster, name):
+                setattr(moved, name, getattr(cluster, name))
+        case.clusters.append(moved)
+    for hit in part.hits:
+        group = None if hit.cluster is None else hit.cluster + first_cluster
+        assert case.free_slot(hit.link, hit.cycle + offset)
+        case.occupied.add((hit.link, hit.cycle + offset))
+        moved = Hit(hit.link, hit.column, hit.row, hit.tot, hit.time + 16 * offset, hit.cycle + offset, group,
+                    hit.kind, hit.flags)
+        moved.segment = hit.segment + first_segment
+        case.hits.append(moved)
+        if group is not None:
+            case.clusters[group].hits.append(moved)
+    for cycle, op, argument, address, data, mask in part.actions:
+        if op == ACTION_RESET:
+            address += event_base
+        case.action(cycle + offset, op, address, data, mask, argument)
+    case.watchdog_us += part.watchdog_us + int((offset - last) * COL_NS / 1000)
+    return offset
 
 # ----------------------------------------------------------------------------
 # Main

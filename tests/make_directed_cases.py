@@ -6,7 +6,6 @@
 
 import argparse
 import os
-import random
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -206,175 +205,6 @@ def build_link_up_skew():
     return case
 
 # ----------------------------------------------------------------------------
-# Merger order while it waits
-# ----------------------------------------------------------------------------
-
-CATCHUP_VALUES = (64, 160, 255)
-TICK_PERIOD    = (16, 21)
-
-# Periods of link 7 in a round, the first ones with groups on link 0
-CATCHUP_ROUND  = 8
-CATCHUP_BURST  = 4
-CATCHUP_BURSTS = 2
-
-# Stretches of link cycles, hits per link cycle, core cycles of each output
-# hold and link cycles between holds
-READY_STRETCHES = 8
-READY_LENGTH    = 2400
-READY_RATE      = (0.5, 0.6)
-READY_HOLD      = (200, 600)
-READY_GAP       = (50, 150)
-
-
-def group_times(case, cycles, spread):
-    """Times at the edges of the given link cycles, all within spread of each other."""
-    rng = case.rng
-    for _ in range(200):
-        times = [case.time_at(cycle, rng.randint(0, 15)) for cycle in cycles]
-        if max(times) - min(times) <= spread and len(set(times)) == len(times):
-            return times
-    return None
-
-
-def place_block(case, sites, first):
-    """Four hits of a 2x2 block at four link cycles from first on, times within 48 LSBs."""
-    cycles = [first + j for j in range(4)]
-    times = group_times(case, cycles, 48)
-    for _ in range(20):
-        pixels = case.rng.sample(case.rng.choice(sites), 4)
-        if case.place_cluster(pixels, first, 0, times=times, cycles=cycles) is not None:
-            return
-    raise SystemExit("%s: no free site at cycle %d" % (case.name, first))
-
-
-def build_merger_catchup():
-    """Groups on link 0 while the merger waits behind link 7, whose catch-up flag a column reset set.
-
-    Link 7 takes a lone hit every 16 to 21 link cycles, so it is never quiet
-    for CATCHUP cycles and its flag stays set. Once the other flags have
-    cleared, link 0 takes two 2x2 groups in each of its periods, one word per
-    edge in time order, in bursts short enough that no link stalls. Words of
-    link 0 queue behind its merger buffer while the merger waits, and every
-    group must still come out whole.
-    """
-    case = cases.Case("merger_catchup", 1201)
-    case.make_palette(24)
-    case.ready = 256
-    case.watchdog_us = 900
-    rng = case.rng
-    sites = case.make_sites([0], 6, straddle=False)
-    ticks = cases.lone_pixels(case, 3, [7])
-    cycle = 40
-    groups = 0
-    for event, catchup in enumerate(CATCHUP_VALUES):
-        cases.set_registers(case, cycle - 20, catchup=catchup)
-        column_reset(case, cycle, event)
-
-        # link 7 ticks from shortly after the release, link 0 once the other flags are clear
-        tick = cycle + 60
-        start = tick + 220
-        case.read(start - 20, cases.REGISTER_STATUS, 0x80, 0xFF)  # only link 7 catching up
-        case.action(start - 20, cases.ACTION_STALL_CLEAR, mask=0xFF)
-        number = 0
-        while True:
-            placed = case.place_cluster([ticks[tick % len(ticks)]], tick, 0)
-            assert placed is not None, tick
-            period = rng.randint(*TICK_PERIOD)
-            if tick >= start:
-                if (number % CATCHUP_ROUND) < CATCHUP_BURST:
-                    first = tick + rng.randint(1, 3)
-                    second = first + 4 + rng.randint(1, period - 12)
-                    for group_start in (first, second):
-                        place_block(case, sites, group_start)
-                        groups += 1
-                number += 1
-            tick += period
-            if number == CATCHUP_BURSTS * CATCHUP_ROUND:
-                break
-        case.action(tick, cases.ACTION_STALL_CHECK, data=0, mask=0xFF)
-        cycle = tick + 60
-    print("merger_catchup: %d groups on link 0" % groups)
-    return case
-
-
-def build_merger_ready():
-    """Random groups of two to five touching hits while the output is held now and then.
-
-    Each stretch draws its groups and holds from a seed of its own. Every word
-    is taken at the edge of its time, and rec_ready is held low for 200 to 600
-    core cycles at a time. The engine then waits for a closing slot, the
-    merger waits behind it, and the links queue words behind their merger
-    buffers. At 0.5 to 0.6 hits per link cycle most links queue more than a
-    buffer holds without reaching link_stall.
-    """
-    case = cases.Case("merger_ready", 1301)
-    case.make_palette(32)
-    case.ready = 256
-    sites = case.make_sites(range(8), 5)
-    seeds = range(1311, 1311 + READY_STRETCHES)
-    case.watchdog_us = 200 + len(seeds) * READY_LENGTH * 25 // 1000
-    cycle = 40
-    groups = 0
-    for seed in seeds:
-        case.rng = random.Random(seed)
-        groups += ready_stretch(case, sites, cycle, cycle + READY_LENGTH)
-        cycle += READY_LENGTH
-    print("merger_ready: %d groups" % groups)
-    return case
-
-
-def ready_stretch(case, sites, start, end):
-    """Groups and output holds from link cycle start to end; returns the number of groups."""
-    rng = case.rng
-    placed = 0
-    hold = start + rng.randint(50, 300)
-    position = float(start)
-    rate = rng.uniform(*READY_RATE)
-    rate_until = start + 200
-    while True:
-        if position >= rate_until:
-            rate = rng.uniform(*READY_RATE)
-            rate_until += 200
-        size = rng.randint(2, 5)
-        position += size / rate * rng.uniform(0.5, 1.5)
-        first = int(position)
-        if first + 6 >= end:
-            break
-
-        # A group of five repeats one pixel, so that every hit touches every other
-        for _ in range(12):
-            pixels = rng.sample(rng.choice(sites), 4)[:size]
-            if size == 5:
-                pixels.append(rng.choice(pixels))
-            rng.shuffle(pixels)
-            cycles = []
-            used = set()
-            for column, _ in pixels:
-                link = column >> 3
-                cycle = first
-                while (link, cycle) in used or not case.free_slot(link, cycle):
-                    cycle += 1
-                used.add((link, cycle))
-                cycles.append(cycle)
-            if max(cycles) - first > 4:
-                continue
-            times = group_times(case, cycles, 60)
-            if times is None:
-                continue
-            if case.place_cluster(pixels, first, 0, times=times, cycles=cycles) is not None:
-                placed += 1
-                break
-
-        # output held now and then
-        while hold <= first:
-            core_cycles = rng.randint(*READY_HOLD)
-            case.action(hold, cases.ACTION_READY, data=0)
-            case.action(hold, cases.ACTION_WAIT, data=int(core_cycles * cases.CORE_NS))
-            case.action(hold, cases.ACTION_READY, data=256)
-            hold += int(core_cycles * cases.CORE_NS / cases.COL_NS) + 1 + rng.randint(*READY_GAP)
-    return placed
-
-# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -382,8 +212,6 @@ def ready_stretch(case, sites, start, end):
 BUILDERS = {
     "gray_step": build_gray_step,
     "link_up_skew": build_link_up_skew,
-    "merger_catchup": build_merger_catchup,
-    "merger_ready": build_merger_ready,
 }
 
 

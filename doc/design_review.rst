@@ -7,7 +7,9 @@ Boerne-HPU block implementation specification. They worked concrete cases throug
 budgets. Findings DR-1 to DR-13 come from that review. A second review of the revised plan examined five further
 cases, numbered SR-1 to SR-5. The clock trunk, revised after the first fully signed-off database missed its latency
 targets, was reviewed once more with the plan, the requirements and that database's clock figures, giving CR-1 to
-CR-5. Each case was worked through on the plan, and its fix is part of the Boerne-HPU Block Specification. Section numbers in the table refer to that document.
+CR-5. Cases FR-1 to FR-5 were found after release 1.0 by directed simulation of its RTL in legal use and by a
+recount of the skew budget with the early derate. Each case was worked through on the plan, and its fix is part of
+the Boerne-HPU Block Specification. Section numbers in the table refer to that document.
 
 
 1 Findings
@@ -200,6 +202,43 @@ top-level testbench, unless a script or report is named.
      - ``scripts/wake_up.sh`` counting from the write edge: 3.93 to 4.01 core cycles to the first gated edge on
        run r12's final database (fails), at most 1.15 cycles with the capture valid wake on a clock tree database of
        commit ``430ff3e`` (passes), and 0.94 to 1.15 cycles on run r24's final database (passes)
+   * - FR-1
+     - With ``rec_ready`` held low for 1 ms while every slot was taken and a hit waited for the closing one, the
+       open slots never met their close condition against the later times, and 160 new hits were lost. Closing
+       slots kept a stale newest time valid, so every cluster after the pause split, and a slot stayed open for
+       1 ms while only words below ``TOT_THRESHOLD`` arrived, because the FLUSH idle count needs an idle block.
+     - high
+     - Open slots and the newest time age out 16,384 to 32,768 core cycles after they are loaded, whatever keeps
+       the block busy, and a hit far behind the newest time closes every open slot (sections 7.3, 7.4).
+     - backpressure, rollover, idle
+   * - FR-2
+     - While the merger waited behind a flagged link, another link filled its merger buffer and queued words in
+       its FIFO without raising ``link_stall``. When the merger resumed, that buffer ran empty for a few cycles
+       while older words were still queued, later heads of other links passed them, and 22 of 48 groups split.
+     - high
+     - The catch-up flag is also set while a link's FIFO holds a word without a credit (section 6.3).
+     - reset_col, backpressure
+   * - FR-3
+     - A column reset cleared a write pointer at 31 to 0, which is one Gray step. When the read side sampled the
+       clear one edge before the link-up flag, it popped a word written 16 words earlier.
+     - high
+     - No reset moves the write pointer. A read-hold flag holds the read side while the handshake clears the
+       pointer, and the read side leaves the hold only after it has read the cleared pointer (sections 4, 10).
+     - fault runs ``gray_step`` and ``link_up_skew`` (``tests/run_bench.sh``)
+   * - FR-4
+     - ``FLUSH`` written below the running idle count closed the open slots only after the count had wrapped,
+       31,389 core cycles after the write.
+     - low
+     - The idle close holds once the count has reached or passed ``FLUSH`` (section 7.4).
+     - flush
+   * - FR-5
+     - Skew was measured on late arrivals alone. Two sinks in opposite halves of the strip share only the root,
+       so the early derate takes about 0.26 ns of the 0.7 ns between them, and the trims' 0.55 ns window left too
+       little for it.
+     - high
+     - Skew is the latest late arrival minus the earliest early arrival with the common path credited, and the
+       trims hold the late arrivals to a 0.40 ns window (section 9.3).
+     - the clock report on every clock tree and final database
 
 2 Not Judged
 ============

@@ -264,6 +264,7 @@ module boerne_link_ingress
     // Catch-up flag
     // ------------------------------------------------------------------------
     logic       stall_core;
+    logic       backlog;
     logic       quiet;
     logic [7:0] quiet_count;
     logic [8:0] quiet_count_next;
@@ -278,6 +279,8 @@ module boerne_link_ingress
         .sync_out (stall_core)
     );
 
+    // A word that waits for a credit is as late as one held by a stall
+    assign backlog          = ~empty & ~pop;
     assign quiet            = ~stall_core & empty & ~pipe_busy;
     assign quiet_count_next = {1'b0, quiet_count} + 9'd1;
 
@@ -285,7 +288,7 @@ module boerne_link_ingress
         if (!rst_core_n) begin
             catch_up    <= 1'b1;
             quiet_count <= '0;
-        end else if (stall_core) begin
+        end else if (stall_core || backlog) begin
             catch_up    <= 1'b1;
             quiet_count <= '0;
         end else if (!catch_up || !quiet) begin

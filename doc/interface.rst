@@ -85,6 +85,8 @@ Every other word enters the engine and is counted either in ``HIT_COUNT`` or in 
 Hits of equal time on different links may reach the link ports with a spread of 5 ns at the default ``LATE``, the
 part of the lateness bound that the block's own latency leaves over (Boerne-HPU Block Specification, section 6.2).
 A word that arrives later than this, relative to a later word already taken on any link, can split its cluster.
+Time that a word spends queued inside the block, while the merger or the engine waits, does not count as lateness,
+because such words are merged in time order (Boerne-HPU Block Specification, section 6.3).
 
 
 4 Record Port

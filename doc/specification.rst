@@ -267,7 +267,9 @@ one cycle and then takes the lowest-numbered link with a hit.
 
 A hit can reach the engine later than hits of other links with later time stamps, because links wake, synchronize
 and deliver independently. The register ``LATE`` bounds this lateness and keeps a slot open long enough for late
-hits. The default is derived from the latency of the block, as shown below.
+hits. It covers a hit that is popped as soon as its FIFO shows it, and a hit that waits behind a stall or for a
+credit is kept in order by the catch-up rule of section 6.3. The default is derived from the latency of the block,
+as shown below.
 
 =====================================================  ===========  ============
 Contribution                                           Time         Time LSBs
@@ -285,13 +287,20 @@ different links. A matrix with a larger spread needs a larger ``LATE``, at the c
 6.3 Catch-Up Rule
 -----------------
 
-A link that has been stalled holds a backlog of hits that are older than the newest merged time. While such a link's
-buffer is momentarily empty, the other links would otherwise run ahead and its hits would arrive later than
-``LATE``. Each link therefore has a catch-up flag on the always-on clock. It is set while the synchronized
-``link_stall`` of that link is high. It is cleared after ``CATCHUP`` consecutive core cycles (default 32) in which the
+A link holds a backlog of hits that are older than the newest merged time when it has been stalled, and also when a
+word has waited in its FIFO for a credit. The second case arises without any stall whenever the merger or the engine
+waits long enough for the link's merger buffer to fill. While such a link's buffer is momentarily empty, the other
+links would otherwise run ahead and its hits would arrive later than ``LATE``, because the pipe refills the buffer
+five to six cycles after each credit. Each link therefore has a catch-up flag on the always-on clock. It is set at
+the end of every core cycle in which the synchronized ``link_stall`` of that link is high, or in which its FIFO is
+not empty and it has no credit. It is cleared after ``CATCHUP`` consecutive core cycles (default 32) in which the
 synchronized stall is low and the link's FIFO, pipe and transport register hold no hit. While a link's catch-up flag
 is set and its merger buffer is empty, the merger issues nothing. A core reset sets every flag, and so does a column
 reset, because it raises the stall of all eight links.
+
+A word that finds no credit when the empty flag falls (edge e0 of section 5) would have been popped at e1 at the
+soonest, and its link's flag is set from e1, so the merger never passes it. The flag never holds back the link's own
+pipe, so a wait ends when the link's next hit reaches its buffer or when the flag clears.
 
 
 7 Cluster Engine

@@ -264,9 +264,14 @@ module boerne_link_ingress
     // Catch-up flag
     // ------------------------------------------------------------------------
     logic       stall_core;
-    logic       backlog;
+    logic       stalled;
+    logic       stalled_next;
+    logic       waited;
+    logic       waited_next;
+    logic       drained;
     logic       quiet;
     logic [7:0] quiet_count;
+    logic [7:0] quiet_count_load;
     logic [8:0] quiet_count_next;
 
     boerne_sync #(
@@ -279,25 +284,42 @@ module boerne_link_ingress
         .sync_out (stall_core)
     );
 
-    // A word that waits for a credit is as late as one held by a stall
-    assign backlog          = ~empty & ~pop;
-    assign quiet            = ~stall_core & empty & ~pipe_busy;
+    assign drained          = empty & ~pipe_busy;
+    assign quiet            = ~stall_core & drained;
     assign quiet_count_next = {1'b0, quiet_count} + 9'd1;
 
+    // stall cause, counted out over CATCHUP quiet cycles
+    always_comb begin
+        stalled_next     = stalled;
+        quiet_count_load = '0;
+        if (stall_core) begin
+            stalled_next = 1'b1;
+        end else if (stalled && quiet) begin
+            if (quiet_count_next >= {1'b0, catchup_cycles}) begin
+                stalled_next = 1'b0;
+            end else begin
+                quiet_count_load = quiet_count_next[7:0];
+            end
+        end
+    end
+
+    // A word that waits for a credit is as late as one held by a stall. Its
+    // backlog lies wholly in the FIFO and the pipe, so this cause ends once
+    // both are empty. It is read back from catch_up, which is exact because
+    // the stall cause clears only in a cycle in which both are empty.
+    assign waited      = catch_up & ~stalled;
+    assign waited_next = (~empty & ~pop) | (waited & ~drained);
+
+    // catch_up is a flop of its own, so the merger's selection starts at a flop
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
+            stalled     <= 1'b1;
             catch_up    <= 1'b1;
-            quiet_count <= '0;
-        end else if (stall_core || backlog) begin
-            catch_up    <= 1'b1;
-            quiet_count <= '0;
-        end else if (!catch_up || !quiet) begin
-            quiet_count <= '0;
-        end else if (quiet_count_next >= {1'b0, catchup_cycles}) begin
-            catch_up    <= 1'b0;
             quiet_count <= '0;
         end else begin
-            quiet_count <= quiet_count_next[7:0];
+            stalled     <= stalled_next;
+            catch_up    <= stalled_next | waited_next;
+            quiet_count <= quiet_count_load;
         end
     end
 

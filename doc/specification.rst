@@ -291,12 +291,26 @@ A link holds a backlog of hits that are older than the newest merged time when i
 word has waited in its FIFO for a credit. The second case arises without any stall whenever the merger or the engine
 waits long enough for the link's merger buffer to fill. While such a link's buffer is momentarily empty, the other
 links would otherwise run ahead and its hits would arrive later than ``LATE``, because the pipe refills the buffer
-five to six cycles after each credit. Each link therefore has a catch-up flag on the always-on clock. It is set at
-the end of every core cycle in which the synchronized ``link_stall`` of that link is high, or in which its FIFO is
-not empty and it has no credit. It is cleared after ``CATCHUP`` consecutive core cycles (default 32) in which the
-synchronized stall is low and the link's FIFO, pipe and transport register hold no hit. While a link's catch-up flag
-is set and its merger buffer is empty, the merger issues nothing. A core reset sets every flag, and so does a column
-reset, because it raises the stall of all eight links.
+five to six cycles after each credit. Each link therefore has a catch-up flag on the always-on clock. While a link's
+catch-up flag is set and its merger buffer is empty, the merger issues nothing.
+
+The flag is a register, updated at the end of each core cycle. It is set while either of the causes below holds, and
+each cause is set and cleared as shown.
+
+===========  ====================================  ================================================================
+Cause        Set in a cycle in which               Cleared after
+===========  ====================================  ================================================================
+Stall        the synchronized ``link_stall`` is    ``CATCHUP`` consecutive core cycles (default 32) in which the
+             high                                  synchronized stall is low and the FIFO, pipe and transport
+                                                   register hold no word
+Credit wait  the FIFO is not empty and the link    the first core cycle in which the FIFO, pipe and transport
+             has no credit                         register hold no word
+===========  ====================================  ================================================================
+
+After a stall the matrix may still hold words at the port, so the stall cause waits ``CATCHUP`` cycles. The backlog
+of a credit wait lies wholly in the FIFO and the pipe, so that cause ends as soon as they are empty, and words that
+the pipe drops cannot prolong it. A core reset sets the stall cause of every link, and so does a column reset,
+because it raises the stall of all eight links.
 
 A word that finds no credit when the empty flag falls (edge e0 of section 5) would have been popped at e1 at the
 soonest, and its link's flag is set from e1, so the merger never passes it. The flag never holds back the link's own

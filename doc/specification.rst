@@ -308,9 +308,8 @@ Credit wait  the FIFO is not empty and the link    the first core cycle in which
 ===========  ====================================  ================================================================
 
 After a stall the matrix may still hold words at the port, so the stall cause waits ``CATCHUP`` cycles. The backlog
-of a credit wait lies wholly in the FIFO and the pipe, so that cause ends as soon as they are empty, and words that
-the pipe drops cannot prolong it. A core reset sets the stall cause of every link, and so does a column reset,
-because it raises the stall of all eight links.
+of a credit wait lies wholly in the FIFO and the pipe, so that cause ends as soon as they are empty. A core reset sets
+the stall cause of every link, and so does a column reset, because it raises the stall of all eight links.
 
 A word that finds no credit when the empty flag falls (edge e0 of section 5) would have been popped at e1 at the
 soonest, and its link's flag is set from e1, so the merger never passes it. The flag never holds back the link's own

@@ -66,7 +66,7 @@ on its synthesis netlist. At run r32's clock tree stage clk_core insertion (3.40
 3.233 ns) and skew by late arrivals alone (0.537 ns) are met, while clk_col reads 3.116 ns and 0.698 ns against 3.0
 and 0.6 ns, as it has at this stage since run r28; run r24 met clk_col on its routed block. Skew is now measured as
 the Block Specification, section 9.3, gives it, late against early arrivals with the common path credited, and the
-clock tree stage of commit `888379b` reads 0.764 ns on clk_core and 0.928 ns on clk_col that way. Run r29 carried commit `124029f` into the
+clock tree stage of run r33 (commit `888379b`) reads 0.764 ns on clk_core and 0.928 ns on clk_col that way. Run r29 carried commit `124029f` into the
 route stage and ended its global route stage at -1.907 ns of setup, against run r28's -0.168 ns, on the merger to
 engine hit paths, whose two long wires the placement decides. No whole `make signoff` has run since r24, on a
 machine that runs each stage about 2.3 times slower than r24's, so the figures of the table above are still run

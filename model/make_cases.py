@@ -1957,10 +1957,12 @@ def build_slots():
 
 ACTION_QUIET       = 0x20
 ACTION_TIMED_WRITE = 0x21
+ACTION_MARK        = 0x22
 
 # Arguments of a timed write
 TIMED_REFERENCE = 0x00
 TIMED_BOUND     = 0x01
+TIMED_OR_BEFORE = 0x02
 
 # A register write applies within two core cycles, and the end of an AHB
 # write is seen up to two core cycles apart from the core side's write.
@@ -2177,17 +2179,26 @@ def flush_lowered(case, cycle):
 
 
 def flush_lowered_late(case, cycle):
-    """FLUSH = 32,767 lowered late in the idle count, then touching pairs just after half the range."""
+    """FLUSH = 32,767 lowered late in the idle count, then touching pairs just after half the range.
+
+    The slot ages out 16,384 to 32,768 core cycles after it opens, so it is
+    closed by age before the write unless it opened early in an age epoch.
+    Its record must come before the write or within the bound of a lowered
+    FLUSH after it.
+    """
     members = case.segment.members
     lowered = case.rng.randint(30500, 32000)
-    idle = int(case.rng.randint(32000, 32650) * CORE_NS / COL_NS)
+    idle_core = case.rng.randint(32000, 32650)
+    idle = int(idle_core * CORE_NS / COL_NS)
+    assert lowered < idle_core - 200
     case.write(cycle - 40, REGISTER_CTRL, 0)
     case.write(cycle - 40, REGISTER_FLUSH, 32767)
     case.new_segment(cycle, ordered=True, directed=False, members=False, flush=32767)
     pixel = lone_pixels(case, 1, list(range(8)))[0]
     send_lone(case, pixel, case.time_at(cycle, 2), cycle)
+    case.action(cycle + 40, ACTION_MARK)
     quiet(case, cycle + 40, cycle + idle)
-    case.write(cycle + idle, REGISTER_FLUSH, lowered)
+    case.action(cycle + idle, ACTION_TIMED_WRITE, REGISTER_FLUSH, lowered, TIMED_SLACK, TIMED_OR_BEFORE)
 
     start = cycle + HALF_RANGE_CYCLES + 40
     quiet(case, cycle + idle + 40, start)

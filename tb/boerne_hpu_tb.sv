@@ -271,6 +271,11 @@ module boerne_hpu_tb;
     int           fault_link      = 0;
     int           fault_step      = 0;
 
+    // A transfer or record inside a declared quiet stretch must not end it
+    function automatic void note_activity();
+        if ($realtime > last_activity) last_activity = $realtime;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Failure report
     // ------------------------------------------------------------------------
@@ -477,7 +482,7 @@ module boerne_hpu_tb;
 
             // the next address phase starts when the bus was ready
             if (ready) begin
-                if (data_index >= 0) last_activity = $realtime;
+                if (data_index >= 0) note_activity();
                 data_index  = address_index < queue_count ? address_index : -1;
                 first_error = 1'b0;
                 waits       = 0;
@@ -561,7 +566,7 @@ module boerne_hpu_tb;
                 link_data[48*k +: 48] = {$urandom, $urandom};
                 transfers[k]++;
                 total_transfers++;
-                last_activity = $realtime;
+                note_activity();
                 if (col_cycle > params[PARAM_STEADY_START] && col_cycle <= params[PARAM_STEADY_END])
                     steady_transfers++;
                 if (flags[FLAG_CONDITIONAL]) group_sent[group] = 1'b1;
@@ -619,7 +624,7 @@ module boerne_hpu_tb;
     task automatic take_record(input logic [63:0] value);
         int size;
         record_count++;
-        last_activity = $realtime;
+        note_activity();
         if (members_left > 0) begin
             member_words[member_count] = value[63:32];
             member_count++;
@@ -973,24 +978,35 @@ module boerne_hpu_tb;
 
     localparam logic [7:0] ACTION_QUIET       = 8'h20;
     localparam logic [7:0] ACTION_TIMED_WRITE = 8'h21;
+    localparam logic [7:0] ACTION_MARK        = 8'h22;
 
     localparam logic [7:0] TIMED_REFERENCE = 8'h00;
     localparam logic [7:0] TIMED_BOUND     = 8'h01;
+    localparam logic [7:0] TIMED_OR_BEFORE = 8'h02;
 
     localparam int TIMED_LIMIT = 2000;
 
-    int timed_reference = -1;
+    int          timed_reference = -1;
+    int unsigned record_mark     = 0;
 
     // Counts the core cycles from the end of the write to the first record
     // presented. The reference write measures the close path, and a bound
-    // write may exceed that latency by no more than the slack.
+    // write may exceed that latency by no more than the slack. A write of
+    // kind TIMED_OR_BEFORE also passes when a record was presented since the
+    // last mark, because the slot it times may close by age before it.
     task automatic timed_write(input logic [15:0] address, input logic [31:0] data, input logic [7:0] kind,
                                input int slack);
         int cycles;
         int limit;
-        if (kind == TIMED_BOUND && timed_reference < 0) fail("timed write without a reference");
+        if (kind != TIMED_REFERENCE && timed_reference < 0) fail("timed write without a reference");
+        if (kind == TIMED_OR_BEFORE && (rec_valid || record_count != record_mark)) begin
+            ahb_write(address, data);
+            $display("INFO %0d records since the mark, before the write of %0d to %04x",
+                     record_count - record_mark + int'(rec_valid), data, address);
+            return;
+        end
         if (rec_valid) fail("record presented before a timed write");
-        limit = kind == TIMED_BOUND ? timed_reference + slack : TIMED_LIMIT;
+        limit = kind == TIMED_REFERENCE ? TIMED_LIMIT : timed_reference + slack;
         ahb_write(address, data);
         cycles = 0;
         forever begin
@@ -1030,6 +1046,7 @@ module boerne_hpu_tb;
             while (col_cycle < due) @(posedge clk_col);
             case (op)
                 ACTION_QUIET: last_activity = $realtime + data;
+                ACTION_MARK: record_mark = record_count;
                 ACTION_TIMED_WRITE: timed_write(address, data, argument, mask);
                 ACTION_WRITE: ahb_write(address, data);
                 ACTION_READ: begin

@@ -222,7 +222,11 @@ edge. Without its FIFO term, the FLUSH idle count runs on only in the cycle betw
 and the pop, which lies within the one-cycle spread of the pointer synchronizer. The Gray-step check on the link
 FIFO's write pointer acts only under metastability, which RTL simulation does not model, so the directed run
 ``tests/run_bench.sh gray_step`` forces the synchronized pointer of link 2 two, three, five and sixteen steps ahead
-and one step back and fails if the read side takes any of them. It forces signals inside the block, so it is not
-part of the default bench or of sign-off. Every run also reports a same-cycle read and write of member word 0 and
-walk entry 0 at 910 ns, before the tables are loaded, because the resets start low without a falling edge and the
-port registers behind closed gates are not cleared in simulation.
+and one step back and fails if the read side takes any of them. The same run shows the read side the pointer clear
+of a column reset (from 31, from 5 seen part-way as 6, and from 1) at edges from the fall of its link-up level to
+after its rise, and fails if the read side pops a word that was not written. These runs force signals inside the
+block, so they are not part of the default bench or of sign-off. The fault run ``spurious_step`` fails on every
+design and is kept as a miss. It shows the read side a one-step pointer change before its hold, which cannot be told
+from a write, and the write side no longer makes one, because no reset moves its pointer. Every run also reports a
+same-cycle read and write of member word 0 and walk entry 0 at 910 ns, before the tables are loaded, because the
+resets start low without a falling edge and the port registers behind closed gates are not cleared in simulation.

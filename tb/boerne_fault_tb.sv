@@ -13,6 +13,8 @@ module boerne_fault_tb;
     localparam int FAULT_POINTER_NOW   = 0;
     localparam int FAULT_POINTER_RESET = 1;
     localparam int FAULT_LINK_UP_LATE  = 2;
+    localparam int FAULT_CLEAR_HELD    = 3;
+    localparam int FAULT_CLEAR_LATE    = 4;
 
     boerne_hpu_tb bench ();
 
@@ -84,11 +86,13 @@ module boerne_fault_tb;
     // Column reset seen through one crossing before the other
     // ------------------------------------------------------------------------
 
-    // A column reset clears the write pointer and the column link-up flag at
-    // once, and each reaches clk_core through its own synchronizer. These
-    // faults let the read side see the pointer's clear one core edge before
-    // the link-up level falls, either by showing it the pointer one edge
-    // early or by holding the synchronized link-up level one edge longer.
+    // A write side that cleared its pointer at the assertion of a column
+    // reset would race the link-up flag through two synchronizers. These
+    // faults let the read side see such a clear one core edge before the
+    // link-up level falls, either by showing it the pointer one edge early
+    // or by holding the synchronized link-up level one edge longer. The
+    // mended write side keeps its pointer until the handshake, so the first
+    // one is a step that no read side can tell from a write.
     for (genvar k = 0; k < LINKS; k++) begin : g_reset_link
         initial begin
             int         handled;
@@ -139,6 +143,65 @@ module boerne_fault_tb;
                     @(bench.core_sample);
                     if (bench.dut.g_link[k].u_ingress.col_up_seen !== 1'b0)
                         bench.fail($sformatf("link %0d link-up level not low after its fault", k));
+                    faults_done++;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pointer clear of a column reset arriving while the read side is held
+    // ------------------------------------------------------------------------
+
+    // The synchronized pointer keeps its value from before the reset until
+    // the arrival edge, shows the Gray value in bits 20:16 of the fault at
+    // that edge, and reads zero from the next edge until the real clear has
+    // reached the synchronizer. The arrival edge is counted in bits 7:0 from
+    // the fall of the link-up level, or for a late clear from its rise, and
+    // an arrival edge outside the hold fails the run.
+    for (genvar k = 0; k < LINKS; k++) begin : g_clear_link
+        initial begin
+            int         handled;
+            int         kind;
+            int         offset;
+            logic [4:0] held;
+            logic [4:0] shown;
+            handled = 0;
+            forever begin
+                wait (bench.fault_count > handled);
+                handled++;
+                kind = (bench.fault_step >> 8) & 8'hFF;
+                if (bench.fault_link == k && (kind == FAULT_CLEAR_HELD || kind == FAULT_CLEAR_LATE)) begin
+                    offset = bench.fault_step & 8'hFF;
+                    shown  = 5'(bench.fault_step >> 16);
+                    @(negedge bench.rst_col_n);
+                    held = bench.dut.g_link[k].u_ingress.write_gray_core;
+                    force bench.dut.g_link[k].u_ingress.write_gray_core = held;
+
+                    @(negedge bench.dut.g_link[k].u_ingress.col_up_seen);
+                    if (kind == FAULT_CLEAR_LATE) @(posedge bench.dut.g_link[k].u_ingress.col_up_seen);
+                    repeat (offset) @(posedge bench.clk_core);
+                    #1;
+                    force bench.dut.g_link[k].u_ingress.write_gray_core = shown;
+
+                    @(bench.core_sample);
+                    if (bench.dut.g_link[k].u_ingress.core_ready !== 1'b0)
+                        bench.fail($sformatf("link %0d read side not held when its pointer clear arrives", k));
+                    $display("INFO link %0d read side shown pointer %02x from %02x while held, edge %0d after the %s",
+                             k, shown, held, offset, kind == FAULT_CLEAR_LATE ? "link-up rise" : "link-up fall");
+
+                    @(posedge bench.clk_core);
+                    #1;
+                    force bench.dut.g_link[k].u_ingress.write_gray_core = 5'd0;
+                    wait (bench.dut.g_link[k].u_ingress.u_write_pointer_sync.meta == 5'd0);
+                    @(posedge bench.clk_core);
+                    #1;
+                    release bench.dut.g_link[k].u_ingress.write_gray_core;
+
+                    @(bench.core_sample);
+                    if (bench.dut.g_link[k].u_ingress.write_gray_core !== 5'd0)
+                        bench.fail($sformatf("link %0d pointer reads %02x after its cleared fault", k,
+                                             bench.dut.g_link[k].u_ingress.write_gray_core));
                     faults_done++;
                 end
             end

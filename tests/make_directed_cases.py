@@ -22,6 +22,8 @@ ACTION_FAULT = 0x13
 FAULT_POINTER_NOW   = 0x000
 FAULT_POINTER_RESET = 0x100
 FAULT_LINK_UP_LATE  = 0x200
+FAULT_CLEAR_HELD    = 0x300
+FAULT_CLEAR_LATE    = 0x400
 
 # Kind of an expected member row whose bits 63:32 hold a second acceptable word
 MEMBER_EITHER = 0x04
@@ -119,9 +121,11 @@ def build_gray_step():
     is not one Gray step ahead of its view, for one core cycle. Any word it
     took would come out as a second record of an earlier cluster.
 
-    The last two points are column resets with the FIFO empty, at pointers 31
-    and 5, where the cleared pointer can read as one step ahead. The read side
-    is shown that step one core edge before its link-up level falls.
+    The column resets that follow clear the pointer from 31 (one Gray step to
+    0), from 5 (seen part-way as 6 for one edge) and from 1 (whose own value is
+    one step ahead of the cleared view). The clear reaches the read side while
+    it is held, at edges from the one just after its link-up level falls to
+    ones after that level rises again.
     """
     case = cases.Case("gray_step", 1101)
     case.make_palette(24)
@@ -144,13 +148,48 @@ def build_gray_step():
             cycle += 6
         cycle += 40
 
-    # The one step ahead that a column reset makes: the clear from 31 to 0,
-    # and the clear of pointer 5 sampled part-way (00111 read as 00101)
-    for event, pointer in enumerate((31, 5)):
+    # pointer before the reset, Gray value shown at the arrival edge, kind and edge
+    arrivals = [
+        (31, 0b00000, FAULT_CLEAR_HELD, 0),
+        (31, 0b00000, FAULT_CLEAR_HELD, 12),
+        (31, 0b00000, FAULT_CLEAR_HELD, 24),
+        (31, 0b00000, FAULT_CLEAR_LATE, 0),
+        (5, 0b00101, FAULT_CLEAR_HELD, 0),
+        (5, 0b00101, FAULT_CLEAR_HELD, 1),
+        (5, 0b00101, FAULT_CLEAR_LATE, 2),
+        (1, 0b00001, FAULT_CLEAR_LATE, 0),
+    ]
+    for event, (pointer, shown, kind, edge) in enumerate(arrivals):
         cycle = lone_hits(case, [link], pixels, cycle, (pointer - count) % 32)
         cycle += 40
-        column_reset(case, cycle, event, FAULT_POINTER_RESET | 1, [link])
+        column_reset(case, cycle, event, shown << 16 | kind | edge, [link])
         count = 0
+        cycle += 80
+    lone_hits(case, [link], pixels, cycle, 6)
+    return case
+
+
+def build_spurious_step():
+    """Column resets after 31 and 5 words, with the read side shown one Gray step before its hold.
+
+    This run fails on every design and is kept as a listed miss. A one-step
+    change of the synchronized pointer before the read side's link-up level
+    falls cannot be told from a write, so the read side pops a word that was
+    already read. The write side no longer makes such a change, because no
+    reset moves its pointer.
+    """
+    case = cases.Case("spurious_step", 1501)
+    case.make_palette(24)
+    case.ready = 256
+    case.segments[0].members = True
+    case.write(0, cases.REGISTER_CTRL, cases.CTRL_MEMBERS)
+    link = 2
+    pixels = cases.lone_pixels(case, 4, [link])
+    cycle = 40
+    for event, pointer in enumerate((31, 5)):
+        cycle = lone_hits(case, [link], pixels, cycle, pointer)
+        cycle += 40
+        column_reset(case, cycle, event, FAULT_POINTER_RESET | 1, [link])
         cycle += 80
     lone_hits(case, [link], pixels, cycle, 6)
     return case
@@ -211,6 +250,7 @@ def build_link_up_skew():
 
 BUILDERS = {
     "gray_step": build_gray_step,
+    "spurious_step": build_spurious_step,
     "link_up_skew": build_link_up_skew,
 }
 

@@ -27,10 +27,15 @@ RUNS=(
     "+test=members"
 )
 
-# These force signals inside the block, so they run only when named
+# These force signals inside the block, so they run only when named.
+# spurious_step fails on every design and stays listed as a miss. It shows the
+# read side a one-step pointer change before its hold, which cannot be told
+# from a write, and the write side no longer makes one, because no reset moves
+# its pointer.
 FAULT_RUNS=(
     "+test=gray_step"
     "+test=link_up_skew"
+    "+test=spurious_step"
 )
 
 # ---------------------------------------------------------------- selection

@@ -960,10 +960,8 @@ def build_idle():
         assert placed is not None, "equal-time pair"
         cycle = start + 160
 
-    # slots kept open by words that the pipes drop
-    cycle = stale_dropped_words(case, case.last_cycle() + pause_cycles(model.DEFAULT_FLUSH), 1, 2)
-    quiet(case, cycle, cycle + pause_cycles(model.DEFAULT_FLUSH))
-    stale_dropped_words(case, cycle + pause_cycles(model.DEFAULT_FLUSH), case.slots, 5)
+    # every slot kept open by words that the pipes drop
+    stale_dropped_words(case, case.last_cycle() + pause_cycles(model.DEFAULT_FLUSH), case.slots, 5)
     return case
 
 
@@ -2137,8 +2135,7 @@ def stale_dropped_words(case, cycle, open_count, link):
         case.add_hit(column, case.rng.randint(0, 63), case.rng.randint(0, STALE_THRESHOLD - 1), time, word_cycle,
                      None, "threshold", link=link)
         word_cycle += 8
-    if open_count == 1:
-        case.read(end + 40, REGISTER_STATUS, 0, 0x3F000000)
+    case.read(end + 40, REGISTER_STATUS, 0, 0x3F000000)
 
     start = end + 80
     case.new_segment(start, ordered=True)

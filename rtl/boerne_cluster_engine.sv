@@ -25,6 +25,7 @@ module boerne_cluster_engine
     input  logic        members_enable,
     input  logic        flush_cmd,
     input  logic        block_idle,
+    input  logic        merger_holding,
     output logic [5:0]  open_slots,
     output logic        hit_in,
     output logic        cluster_out,
@@ -563,15 +564,24 @@ module boerne_cluster_engine
     // time stops being valid, at the second tick after it was opened or
     // loaded. The count runs on the engine clock, which runs whenever a slot
     // is open or a hit is in the engine.
+    //
+    // The count stops while a hit waits for a free slot or a catch-up flag
+    // holds a hit in the merger, so that no cluster is aged out while one of
+    // its hits waits inside the block.
     logic [13:0] epoch_count;
+    logic        age_hold;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             epoch_count <= '0;
             age_tick    <= 1'b0;
+            age_hold    <= 1'b0;
         end else begin
-            epoch_count <= epoch_count + 14'd1;
-            age_tick    <= (epoch_count == '1);
+            age_hold <= hit_stays | merger_holding;
+            if (!age_hold) begin
+                epoch_count <= epoch_count + 14'd1;
+            end
+            age_tick <= ~age_hold & (epoch_count == '1);
         end
     end
 

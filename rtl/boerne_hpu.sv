@@ -80,6 +80,7 @@ module boerne_hpu
     logic [HIT_WIDTH-1:0]             engine_hit;
     logic                             engine_ready;
     logic                             merger_nonempty;
+    logic                             merger_holding;
     logic                             engine_busy;
     logic [5:0]                       open_slots;
     logic                             hit_in;
@@ -291,6 +292,7 @@ module boerne_hpu
         .in_valid       (engine_valid),
         .in_hit         (engine_hit),
         .in_ready       (engine_ready),
+        .holding        (merger_holding),
         .nonempty       (merger_nonempty)
     );
 
@@ -310,6 +312,7 @@ module boerne_hpu
         .members_enable (members_enable),
         .flush_cmd      (flush_command),
         .block_idle     (block_idle),
+        .merger_holding (merger_holding),
         .open_slots     (open_slots),
         .hit_in         (hit_in),
         .cluster_out    (cluster_out),

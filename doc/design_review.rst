@@ -8,7 +8,8 @@ budgets. Findings DR-1 to DR-13 come from that review. A second review of the re
 cases, numbered SR-1 to SR-5. The clock trunk, revised after the first fully signed-off database missed its latency
 targets, was reviewed once more with the plan, the requirements and that database's clock figures, giving CR-1 to
 CR-5. Cases FR-1 to FR-5 were found after release 1.0 by directed simulation of its RTL in legal use and by a
-recount of the skew budget with the early derate. Each case was worked through on the plan, and its fix is part of
+recount of the skew budget with the early derate. A review of those fixes, worked on the requirements and the
+revised Block and Interface Specifications, gave cases FR-6 to FR-14. Each case was worked through on the plan, and its fix is part of
 the Boerne-HPU Block Specification. Section numbers in the table refer to that document.
 
 
@@ -239,6 +240,61 @@ top-level testbench, unless a script or report is named.
      - Skew is the latest late arrival minus the earliest early arrival with the common path credited, and the
        trims hold the late arrivals to a 0.40 ns window (section 9.3).
      - the clock report on every clock tree and final database
+   * - FR-6
+     - With the age close of FR-1, a record-port stall of 40,000 core cycles split a cluster: its first hit took
+       the last free slot, a far hit waited for a slot, the second hit waited behind it, and the slot aged out.
+       A column reset as long split a cluster whose second hit was held in the merger.
+     - high
+     - The age count stops while a hit waits for a free slot or a catch-up flag holds a hit in the merger
+       (section 7.4).
+     - backpressure, reset_col
+   * - FR-7
+     - A flagged link that receives words below ``TOT_THRESHOLD`` at least once every ``CATCHUP`` cycles keeps its
+       flag set with an empty merger buffer, so the merger issues nothing and the other links stall.
+     - high
+     - None in this release. The behaviour is stated (section 6.3). Dropping such words at the FIFO head without a
+       credit would end it.
+     - none
+   * - FR-8
+     - With ``CATCHUP`` below 8, the stall cause cleared before a word held at the port during a reset reached the
+       read side, and that word was merged out of order.
+     - medium
+     - The minimum of 8 is stated (section 6.3).
+     - none
+   * - FR-9
+     - After a stall longer than half the range, new hits overtook held hits in the merger and closed their
+       clusters, and a hit one whole range later joined a held cluster.
+     - medium
+     - The outcome is stated (section 7.4, Interface Specification section 4).
+     - none
+   * - FR-10
+     - ``FLUSH`` = 1 with hits of one cluster 70 core cycles apart split the cluster.
+     - medium
+     - The lower bound of ``FLUSH`` is stated (section 7.4).
+     - none
+   * - FR-11
+     - A column reset at a write edge could store a partly cleared capture word with a pointer step.
+     - medium
+     - The capture data bits have no reset, as built, and this is stated (section 4).
+     - none
+   * - FR-12
+     - A core reset of 1 ns gave a core link-up pulse too short for the column side, which then never cleared its
+       pointer.
+     - medium
+     - The core reset sets the core's synchronizer of the column flag, as built, so the core link-up flag stays low
+       until the column side has dropped its own. This is stated (section 10).
+     - reset_core
+   * - FR-13
+     - With a metastable first sample, ``link_stall`` rose at the fourth clk_col edge after a core reset, and 21
+       words were lost on a link against the 20 stated.
+     - low
+     - Four edges and 21 words are stated (Interface Specification section 9).
+     - none
+   * - FR-14
+     - At ``WINDOW`` = ``LATE`` = 65,535, a jump hit could join a slot that its own jump set closing.
+     - low
+     - The outcome is stated (section 7.3).
+     - none
 
 2 Not Judged
 ============

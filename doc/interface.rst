@@ -98,8 +98,9 @@ A record transfers at a rising ``clk_core`` edge at which ``rec_valid`` and ``re
 ``rec_data`` keeps the last record presented, or 0 after a core reset. Only a core reset ends a record without a
 transfer. ``rec_ready`` may be held low for any time. The block then holds up to five records (four in its output
 FIFO and one on the port), the backpressure reaches the links as ``link_stall``, and no hit is lost while any slot
-can still close. Hits that follow hits held across a stall of more than half the time range are clustered as usual
-except in the case given in the Boerne-HPU Block Specification, section 7.3.
+is closing. A stall shorter than half the time range (0.819 ms) changes no cluster. After a longer stall, clusters
+whose hits straddle its end can split, and hits can be lost in the case given in the Boerne-HPU Block
+Specification, sections 7.3 and 7.4.
 
 Every cluster produces one summary record. When bit 5 of the summary is 1, exactly ceil(M / 2) member records
 follow it directly, with M the lower of the size (bits 11:6) and ``SEGMENT``. Records of different clusters may leave
@@ -265,7 +266,7 @@ Block Specification, section 10.
      - Record port
      - AHB-Lite port
    * - ``rst_core_n``
-     - ``link_stall`` rises within three clk_col edges and stays high until both domains are out of reset. Until
+     - ``link_stall`` rises within three clk_col edges (four when the synchronizer is metastable) and stays high until both domains are out of reset. Until
        then it follows the FIFO as before, and words taken in those edges are lost. Words are lost as given below.
      - ``rec_valid`` is 0. Open clusters and records not yet taken are discarded.
      - From the second clk_ahb edge after ``rst_core_n`` falls (the third when the synchronizer is metastable),
@@ -283,8 +284,8 @@ Block Specification, section 10.
        Registers keep their values.
 
 A core reset loses, on each link, the words held in its FIFO and capture register when ``rst_core_n`` falls (at most
-17) and the words taken in the three clk_col edges before ``link_stall`` rises (at most 3), so at most 20 words per
-link. It also loses every hit past the FIFOs and every cluster not yet taken from the record port.
+17) and the words taken in the edges before ``link_stall`` rises (at most 3, or 4 when the synchronizer is
+metastable), so at most 21 words per link. It also loses every hit past the FIFOs and every cluster not yet taken from the record port.
 
 A column reset raises the stall of all eight links, so it sets every catch-up flag (Boerne-HPU Block Specification,
 section 6.3). The merger issues no hit while a link with its flag set has an empty merger buffer, so the first hits

@@ -214,7 +214,7 @@ so a testbench compares them as a set.
 Each link has a 42-bit capture register, a FIFO of 16 words of 42 bits, and the stall logic on clk_col. A word is
 captured when ``link_valid`` is high and ``link_stall`` low, and it is written into the FIFO at the next clk_col
 edge. ``link_stall`` is a registered output. It is high when the FIFO and the capture register together could not
-take another word, and while either side of the FIFO is in reset. The transfer rule seen at the port is given in the
+take another word, and from a reset of either side until the handshake of section 10 has ended. The transfer rule seen at the port is given in the
 Boerne-HPU Interface Specification, section 3.
 
 The FIFO pointers are 5-bit Gray counts, each synchronized by two flops into the other clock. The read side runs on
@@ -226,7 +226,8 @@ or is exactly one step ahead, and it ignores any other value.
 No reset moves the write pointer. It is stored only as its Gray count, without a reset, and it is cleared only by
 the handshake of section 10, while the read side is held idle. The word registers take their clock enable from an
 unreset copy of the capture valid, so a reset asserted at a write edge either stores the word and steps the pointer,
-or stores the word in the next free place without a step, where it is never read.
+or stores the word in the next free place without a step, where it is never read. The capture register's data
+bits have no reset, so a reset at a write edge never stores a partly cleared word.
 
 Each link holds six credits, the depth of its merger buffer. A pop takes a credit, and a credit returns when the
 merger dequeues the hit or when the pipe drops it. At 40 Mhit/s a lone link delivers 0.53 hits per core cycle, and
@@ -237,8 +238,8 @@ The counter is on the always-on clock, so no credit is lost while the link regio
 5 Calibration Pipe
 ==================
 
-The path from the FIFO head to the merger takes at most six core cycles, counted from the core edge e0 at which the
-always-on empty flag falls. The wake-up of a sleeping region is included, so a region that was asleep loses no cycle.
+The path from the FIFO head to the merger takes at most six core cycles once a credit is available, counted from the
+core edge e0 at which the always-on empty flag falls. The wake-up of a sleeping region is included, so a region that was asleep loses no cycle.
 The stages are listed below.
 
 ====  ======================================================================================================
@@ -313,13 +314,20 @@ Credit wait  the FIFO is not empty and the link    the first core cycle in which
              has no credit                         register hold no word
 ===========  ====================================  ================================================================
 
-After a stall the matrix may still hold words at the port, so the stall cause waits ``CATCHUP`` cycles. The backlog
-of a credit wait lies wholly in the FIFO and the pipe, so that cause ends as soon as they are empty. A core reset sets
+After a stall the matrix may still hold words at the port, so the stall cause waits ``CATCHUP`` cycles. A word held
+at the port reaches the read side up to seven core cycles after the synchronized stall falls, so ``CATCHUP`` must be
+at least 8. A smaller value can let such a word be merged out of order. The backlog of a credit wait lies wholly in
+the FIFO and the pipe, so that cause ends as soon as they are empty, whatever ``CATCHUP`` holds. A core reset sets
 the stall cause of every link, and so does a column reset, because it raises the stall of all eight links.
 
 A word that finds no credit when the empty flag falls (edge e0 of section 5) would have been popped at e1 at the
 soonest, and its link's flag is set from e1, so the merger never passes it. The flag never holds back the link's own
 pipe, so a wait ends when the link's next hit reaches its buffer or when the flag clears.
+
+Words that the pipe drops (a ToT below ``TOT_THRESHOLD`` or a column error) count as words in the FIFO and the pipe.
+A flagged link that receives such words at least once every ``CATCHUP`` cycles, or without pause in a credit wait,
+keeps its flag set. While its merger buffer stays empty the merger issues nothing, and the other links fill and
+stall until that link delivers a kept hit or its words stop.
 
 
 7 Cluster Engine
@@ -369,6 +377,9 @@ hit that was already held in the entry register, because that hit is older still
 register loads it. A stale newest time therefore does not close new slots at once after a pause or a stall longer
 than half the range, except in the case below.
 
+The jump hit is matched before the closing flags change. When 2 x ``WINDOW`` + ``LATE`` reaches 2^17, it can
+therefore join a slot within ``WINDOW`` of it, which its jump then sets closing.
+
 A jump is recognized only when the new hits lie less than 2^20 - 2^17 LSBs (1.434 ms) past the newest time. When
 three or more hits are held in the block by a record-port stall and the hits that follow them lie 1.434 to 1.638 ms
 later, those hits compare as slightly earlier than the newest time. Until the newest time ages, at most 32,768
@@ -396,9 +407,12 @@ The closing flag then stays set until the slot is freed, and a closing slot matc
 held, a slot that waits behind a full output FIFO for longer than half the time range still closes, even though
 its close condition would no longer hold after the wrap.
 
-The age epoch ticks every 16,384 core cycles. Its counter runs on the engine clock, which runs whenever a slot is
-taken or a hit is in the engine. A slot is set closing by age 16,384 to 32,768 core cycles after it opened, whatever
-keeps the block busy and whether or not hits arrive. The bounds are derived below at the 75 MHz core clock.
+The age epoch ticks every 16,384 counted core cycles. Its counter runs on the engine clock, which runs whenever a
+slot is taken or a hit is in the engine, and it stops after every cycle in which a hit waits for a free slot
+(section 7.5) or a catch-up flag holds a hit in a merger buffer (section 6.3). A slot is set closing by age 16,384 to
+32,768 counted cycles after it opened, whether or not hits arrive. Because the count stops while a hit waits inside
+the block, no cluster is aged out while one of its hits waits there, however long the record port or a column reset
+holds it. The bounds are derived below at the 75 MHz core clock.
 
 ==========================================================  ===========  ==========
 Quantity                                                    Core cycles  Time LSBs
@@ -416,12 +430,18 @@ hits reached the engine within 0.382 ms of their time stamps therefore closes be
 range past its earliest time. A slot opened by a hit that waited longer is closed by the time jump of the first
 later hit or by its age.
 
+After a wait longer than half the range, the held hits and the new ones no longer compare in a consistent order. A
+cluster whose hits straddle the end of such a wait can split, and a new hit one whole range (1.638 ms) after a held
+cluster can join it.
+
 The FLUSH idle count counts core cycles in which no hit is anywhere in the block. This means every link FIFO is empty
 as seen by its read side, every pipe and transport register is empty, every merger buffer is empty and the engine
 input register is empty. Any hit anywhere holds the count at 0, so a stall from the record port never counts as idle
 time. When the count reaches ``FLUSH`` (default 3750 cycles, 50 us), every open slot is set closing and the count
 restarts from 0. When ``FLUSH`` is written below the running count, the open slots are set closing in the next idle
 cycle. A ``FLUSH`` of 0 acts as 1. The largest value, 32,767 cycles (437 us), stays below half the time range.
+``FLUSH`` must exceed the time over which hits of one cluster can reach the block, (``WINDOW`` + ``LATE``) x
+1.5625 ns, which is 19 cycles at the defaults, or clusters can split.
 
 7.5 Full Slots
 --------------
@@ -659,7 +679,9 @@ reset. The core side holds a link-up flag, cleared by the core reset, and a read
 The steps below follow a reset of either domain.
 
 1. The core side sets its read-hold flag while it sees the column flag low, and it raises its link-up flag once it
-   has seen the column flag low. A core reset of any length is therefore caught, including one too short for the
+   has seen the column flag low. The core reset sets the core's synchronizer of the column flag, so the core
+   keeps its link-up flag low until the column side has dropped its own. A core reset of any length is therefore
+   caught, including one too short for the
    40 MHz side to sample.
 2. The column side drops its flag while it sees the core link-up flag low.
 3. With its own flag low and both core flags seen high, the column side clears its write pointer, and it raises its

@@ -1123,6 +1123,10 @@ def build_backpressure():
 
     # merger order after the output is held now and then
     append_part(case, merger_ready())
+
+    # a cluster across a port hold longer than the age bound
+    append_part(case, port_hold_cluster())
+    lost_so_far(case, case.last_cycle() + 200)
     return case
 
 
@@ -2448,6 +2452,73 @@ def append_part(case, part, event_base=0):
         case.action(cycle + offset, op, address, data, mask, argument)
     case.watchdog_us += part.watchdog_us + int((offset - last) * COL_NS / 1000)
     return offset
+
+# ----------------------------------------------------------------------------
+# Slot age while a hit waits inside the block
+# ----------------------------------------------------------------------------
+
+# Core cycles of each hold, past the latest close by age and below half the range
+STRADDLE_HOLD   = 40000
+STRADDLE_PIXELS = [(7, 10), (8, 10), (44, 50)]
+
+
+def straddle_lone_pixels(case, count):
+    """Lone pixels clear of the straddling pair and its far neighbour."""
+    pixels = []
+    for column, row in lone_pixels(case, count + 12, list(range(8))):
+        if all(abs(column - c) > 2 or abs(row - r) > 2 for c, r in STRADDLE_PIXELS):
+            pixels.append((column, row))
+    assert len(pixels) >= count
+    return pixels[:count]
+
+
+def port_hold_cluster():
+    """A pair whose second hit waits behind a hit without a free slot while rec_ready is held low.
+
+    Five records fill the output. Fifteen lone hits take every slot but one,
+    and A, 300 LSBs later, takes the last one and sets the fifteen closing.
+    C, far away at A + 5, finds no free slot and waits, and B, beside A on
+    another link at A + 10, waits behind it at the engine input. The port is
+    held for 40,000 core cycles from A on, past the latest close by age, and
+    A and B must still come out as one record.
+    """
+    case = Case("port_hold_cluster", 1401)
+    case.make_palette(24)
+    case.segments[0] = Segment(model.DEFAULT_WINDOW, model.DEFAULT_LATE, False, 0, model.DEFAULT_FLUSH,
+                               ordered=True)
+    case.ready = 256
+    first, beside, far = STRADDLE_PIXELS
+    pixels = straddle_lone_pixels(case, 5 + case.slots - 1)
+    cycle = 40
+    case.action(cycle, ACTION_READY, data=0)
+
+    # records that fill the output
+    for number in range(5):
+        send_lone(case, pixels[number], case.time_at(cycle + 10 + 4 * number, 5), cycle + 10 + 4 * number)
+    case.write(cycle + 40, REGISTER_CTRL, CTRL_FLUSH)
+
+    # every slot but one taken, closing once A arrives
+    taken = cycle + 100
+    base = case.time_at(taken, 0)
+    last = taken
+    for number in range(case.slots - 1):
+        last = max(last, send_lone(case, pixels[5 + number], base + number, taken))
+
+    # A, then C without a slot, then B behind C
+    opened = max(last + 4, taken + 19)
+    send_lone(case, first, base + 300, opened)
+    send_lone(case, far, base + 305, opened + 1)
+    pair = case.clusters[-2]
+    pair.hits.append(case.add_hit(beside[0], beside[1], case.random_tot(), base + 310, opened + 2,
+                                  len(case.clusters) - 2))
+    case.pixel(*beside)
+
+    # output held for 40,000 core cycles from A on
+    release = opened + int(STRADDLE_HOLD * CORE_NS / COL_NS)
+    quiet(case, opened + 40, release + 40)
+    case.action(release, ACTION_READY, data=case.ready)
+    case.watchdog_us += int(STRADDLE_HOLD * CORE_NS / 1000)
+    return case
 
 # ----------------------------------------------------------------------------
 # Main

@@ -866,6 +866,10 @@ def build_reset(domain):
     # merger order after a column reset, behind a link whose catch-up flag stays set
     if domain == "col":
         append_part(case, merger_catchup(), event_base=7)
+
+        # a cluster across a column reset longer than the age bound
+        append_part(case, column_reset_cluster(), event_base=7 + len(CATCHUP_VALUES))
+        lost_so_far(case, case.last_cycle() + 40)
     return case
 
 
@@ -2033,7 +2037,7 @@ def link_pairs(case, cycle, count, tots=False):
 
 
 def lost_so_far(case, cycle):
-    _, totals = prove(case)
+    _, totals = prove(case, case.params.get("counted_from", 0))
     case.read(cycle, REGISTER_LOST, totals["lost"])
 
 
@@ -2518,6 +2522,52 @@ def port_hold_cluster():
     quiet(case, opened + 40, release + 40)
     case.action(release, ACTION_READY, data=case.ready)
     case.watchdog_us += int(STRADDLE_HOLD * CORE_NS / 1000)
+    return case
+
+
+def column_reset_cluster():
+    """A pair whose second hit waits in the merger behind the catch-up flags while rst_col_n is held low.
+
+    A opens a slot. A short column reset sets every catch-up flag, and B,
+    beside A on another link at A + 10, is taken at the first edge after the
+    stall falls. B then waits in its merger buffer until the other flags
+    have counted CATCHUP = 255 quiet cycles (3.4 us). A second column reset,
+    asserted about 1.5 us after B is taken, sets the flags again and is held
+    for 40,000 core cycles, past the latest close by age. B is reported after
+    the release and must join A.
+    """
+    case = Case("column_reset_cluster", 1501)
+    case.make_palette(24)
+    case.segments[0] = Segment(model.DEFAULT_WINDOW, model.DEFAULT_LATE, False, 0, model.DEFAULT_FLUSH,
+                               ordered=True)
+    case.ready = 256
+    first, beside, _ = STRADDLE_PIXELS
+    set_registers(case, 20, catchup=255)
+
+    # A opens a slot well before the first reset
+    opened = 40
+    time = case.time_at(opened, 3)
+    send_lone(case, first, time, opened)
+    pair = case.clusters[-1]
+
+    # B presented during the short reset, taken once the stall falls
+    reset = opened + 40
+    case.action(reset, ACTION_RESET, 0, 300, 400, argument=1)
+    pair.hits.append(case.add_hit(beside[0], beside[1], case.random_tot(), time + 10, reset + 30,
+                                  len(case.clusters) - 1))
+    case.pixel(*beside)
+
+    # long reset while B waits in the merger
+    held = reset + 100
+    length_ns = int(STRADDLE_HOLD * CORE_NS)
+    release = held + int(length_ns / COL_NS)
+    quiet(case, held, release + 200)
+    case.action(held, ACTION_RESET, 1, length_ns, 400, argument=1)
+
+    # The run's closing flush must wait until B has left the merger, 3.4 us
+    # after the stall falls, so the flags and the one open slot are read first.
+    case.read(release + 400, REGISTER_STATUS, 0x01000000, 0x3F0000FF)
+    case.watchdog_us += length_ns // 1000
     return case
 
 # ----------------------------------------------------------------------------

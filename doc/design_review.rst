@@ -319,7 +319,9 @@ FIFO's write pointer acts only under metastability, which RTL simulation does no
 ``tests/run_bench.sh gray_step`` forces the synchronized pointer of link 2 two, three, five and sixteen steps ahead
 and one step back and fails if the read side takes any of them. The same run shows the read side the pointer clear
 of a column reset (from 31, from 5 seen part-way as 6, and from 1) at edges from the fall of its link-up level to
-after its rise, and fails if the read side pops a word that was not written. These runs force signals inside the
+after its rise, and fails if the read side pops a word that was not written. The run ``link_up_skew`` makes column
+resets after exactly 31 words with the FIFO empty while the synchronized link-up level reaches the core one edge
+after the pointer, and fails on the same pop. These runs force signals inside the
 block, so they are not part of the default bench or of sign-off. The fault run ``spurious_step`` fails on every
 design and is kept as a miss. It shows the read side a one-step pointer change before its hold, which cannot be told
 from a write, and the write side no longer makes one, because no reset moves its pointer. Every run also reports a

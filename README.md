@@ -100,7 +100,7 @@ the early sign-off run on the placed database and the floorplan check. Other tar
 
 | Command | Result |
 |---|---|
-| `make test` | the bench, every run; `tests/run_bench.sh gray_step` runs the directed Gray-step case |
+| `make test` | the bench, every run; `tests/run_bench.sh gray_step link_up_skew spurious_step` runs the fault runs, of which `spurious_step` fails on every design and stays in as a listed miss (Boerne-HPU Design Review, section 3) |
 | `make place`, `make tree`, `make cts` | the flow up to placement, the clock trunks, then repair in both modes |
 | `make global_route`, `make route` | global routing with repair and hold sessions; detailed routing with antenna rounds |
 | `make final`, `make gds`, `make views` | the final database, the GDS, and the hand-off views (abstract, Liberty, SPEF, netlist, SDC) |

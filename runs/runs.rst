@@ -91,6 +91,16 @@ r31    trial     r30's tree stage       -0.606     -16.8       +0.046 / +0.050  
                  0.10 ns
 r32    b7b3d84   clock tree stage's     -0.398     -3.4        +0.054 / +0.050      none      none   not read
                  repair, access region
+r33    888379b   global route stage,    -1.844     -11.4       +0.100 (func/shift)  left      none   52%
+                 clean rebuild of
+                 r32's design
+r34    94b22af   stopped in global      none       none        none                 not run   none   none
+                 placement
+r35    8518487   global route session,  -0.883     -10.9       -0.008 / +0.039      left      none   not read
+                 repair session not
+                 ended
+r36    trial     legal placement        -11.146    -2140.1     -0.424 / -0.151      not run   none   not read
+                 repair, merger window
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -169,3 +179,10 @@ Runs r29 to r32 measured idle power and the clock trunk on clock tree databases
 after all its repairs, read as r28's. Runs r30 and r31 were trials in clones whose files were committed as
 ``5831be1`` with r31's leaf tolerance, and run r32 built commit ``b7b3d84`` from an empty build folder. Their
 figures are the tree stage's after repair, on placement parasitics.
+
+Runs r33 to r36 laid out the engine, merger and FIFO repairs (``runs/r33_r36_repairs_layout.rst``). Run r33 rebuilt
+commit ``888379b`` from a clean checkout to the end of the global route stage, and its figures are read as r29's.
+Run r34 was stopped in global placement. Run r35 ran ``make signoff`` from a clean checkout of commit ``8518487``
+and was stopped in the global route stage's repair session; its figures are those of the global route session after
+timing repair, before the antenna diodes, with hold before repair.Run r36 was a trial in a clone whose change was not committed; its figures are those of the repair on
+legal placement, with ideal clocks.

@@ -18,13 +18,13 @@ by it. The run is recorded in `runs/r24_release_run.rst`, and every miss stands 
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained hit rate, member readout off | 64 Mhit/s or more | 68.93 Mhit/s | r24, `dbcaded`, sign-off `bench` (`+test=workload`) |
-| Standard cells | about 38,000 (ceiling 76,000) | 61,304 in synthesis at `SLOTS` = 16, the legal value nearest the estimate (55,939 without buffers and ties); 83,098 placed with scan, clock trees, repair buffers and diodes | r24, `dbcaded`, sign-off `size` and `placement` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r24, `dbcaded`, sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | r24, `dbcaded`, sign-off `coverage` |
+| Sustained hit rate, member readout off | 64 Mhit/s or more | 68.93 Mhit/s | `510dca8`, sign-off `bench` (`+test=workload`); r24 read the same |
+| Standard cells | about 38,000 (ceiling 76,000) | 61,334 in synthesis at `SLOTS` = 16, the legal value nearest the estimate (r35, `8518487`); 83,098 placed with scan, clock trees, repair buffers and diodes (r24, `dbcaded`) | r35 synthesis; r24, sign-off `size` and `placement` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (one more proved equivalent), 18 of 20 | `510dca8`, sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.58% of lines, 99.16% of branches | `510dca8`, sign-off `coverage` |
 | Starting utilization | 46% | 46.01% | r24, `dbcaded`, `scripts/utilization.tcl` |
 | Die area | 7,405,000 um2 at most | 7,404,560 um2 (6,607.44 x 1,120.64 um), frozen in the floorplan | r24, `dbcaded` |
-| clk_core insertion, skew, every gate open | 3.5 ns, 0.7 ns | 3.385 ns; skew 1.066 ns: missed (0.682 ns at the clock tree stage on placement parasitics) | r24, `dbcaded`, `scripts/clock_report.tcl` |
+| clk_core insertion, skew, every gate open | 3.5 ns, 0.7 ns | 3.385 ns; skew 1.066 ns by late arrivals alone: missed; at r35's clock tree stage on placement parasitics 3.487 ns and 0.937 ns by the measure of Block Specification 9.3: missed | r24, `dbcaded`; r35, `8518487`; `scripts/clock_report.tcl` |
 | clk_core, one region open alone | 3.5 ns, 0.7 ns | 3.330 to 3.385 ns; skew 0.841 to 1.012 ns: missed | r24, `dbcaded` |
 | Region mean clk_core latency | trunk plan (3.20 ns) within 0.25 ns | 2.603 to 3.036 ns: 3 of 12 regions within the band, 9 below it | r24, `dbcaded` |
 | clk_col insertion, skew | 3.0 ns, 0.6 ns | 2.736 ns, 0.565 ns | r24, `dbcaded` |
@@ -34,7 +34,7 @@ by it. The run is recorded in `runs/r24_release_run.rst`, and every miss stands 
 | Slew and capacitance | Liberty's and the constraints' limits | 12 slew pins (worst 2.676 ns against 1.5 ns) and 2 capacitance pins (219.3 fF against 198.7 fF; an SRAM read data pin at 30.82 fF against 27.56 fF): missed | r24, `dbcaded`, sign-off `electrical` |
 | Routing, DRC, LVS | clean | no routing marker, no DRC marker, LVS passes (SRAMs as black boxes) | r24, `dbcaded`, sign-off `routing`, `drc`, `lvs` |
 | Antenna | no net over its ratio | 7 nets (worst 1,252.04 against 400 on met3): missed; r23 left 1 | r24, `dbcaded`, sign-off `antenna` |
-| Idle standard-cell power | 15% of full load or less | 17.69% (11.63 mW against 65.75 mW): missed | r24, `dbcaded`, `scripts/idle_power.sh` |
+| Idle standard-cell power | 15% of full load or less | 17.69% (11.63 mW against 65.75 mW) on r24's final database: missed; 14.90% (9.69 of 65.05 mW) at r35's clock tree stage on placement parasitics | r24, `dbcaded`; r35, `8518487`; `scripts/idle_power.sh` |
 | Gate wake-up | within two core cycles of the FIFO going non-empty | 0.94 to 1.15 core cycles from the write into an empty FIFO; enable slack +3.843 ns or more | r24, `dbcaded`, `scripts/wake_up.sh` |
 | Scan shift through every chain | every chain shifts its pattern | 8 of 8 chains, 500 bits each | r24, `dbcaded`, `scripts/scan_shift.py` |
 | Control outputs after reset, four-state | none unknown | none unknown for 400 core cycles | r24, `dbcaded`, `scripts/reset_x.sh` |
@@ -52,25 +52,25 @@ cause, and the release notes (`doc/release_notes.rst`) with its best figure. A w
 4 h 18 min (the flow 3 h 25 min, of it 92 min in the route stage). The integration notes (`doc/integration.rst`)
 give the top-level owner the pins, clocks, budgets, grid and open misses.
 
-Since run r24, the ECO stage on the routed block trims clk_core on extracted parasitics and takes the last slew and
-capacitance misses, and the route stage's antenna rounds all keep a 10% margin. Runs r26 and r27 tried these on
-r24's databases (`runs/r25_trims_and_antenna_rounds.rst`): the trims took clk_core skew from 1.066 to 0.575 ns on the
-trim step's own timing, by late arrivals alone, and the route stage ended with no antenna net, but neither run
-reached sign-off. Idle power
-has had three changes since, each measured at the clock tree stage on placement parasitics
-(`runs/r28_clean_rebuild_idle_power.rst`, `runs/r29_r32_idle_power.rst`): the registers region (commit `124029f`,
-run r29: 15.87% against run r28's 18.52%), the link threshold copies on the link region clock with smaller
-always-on leaves (commit `5831be1`, trial run r30: 15.14%), and the access region for the AHB bridge's data
-registers (commit `b7b3d84`, run r32: 14.62%, within the 15% limit at this stage). Each passed the bench, coverage, mutants and the gate-level runs
-on its synthesis netlist. At run r32's clock tree stage clk_core insertion (3.402 ns), region means (3.075 to
-3.233 ns) and skew by late arrivals alone (0.537 ns) are met, while clk_col reads 3.116 ns and 0.698 ns against 3.0
-and 0.6 ns, as it has at this stage since run r28; run r24 met clk_col on its routed block. Skew is now measured as
-the Block Specification, section 9.3, gives it, late against early arrivals with the common path credited, and the
-clock tree stage of run r33 (commit `888379b`) reads 0.764 ns on clk_core and 0.928 ns on clk_col that way. Run r29 carried commit `124029f` into the
-route stage and ended its global route stage at -1.907 ns of setup, against run r28's -0.168 ns, on the merger to
-engine hit paths, whose two long wires the placement decides. No whole `make signoff` has run since r24, on a
-machine that runs each stage about 2.3 times slower than r24's, so the figures of the table above are still run
-r24's.
+Since run r24, the ECO stage on the routed block trims clk_core on extracted parasitics, takes the last slew and
+capacitance misses, and times, repairs and judges hold in shift mode as well as func, and the route stage's antenna
+rounds all keep a 10% margin (`runs/r25_trims_and_antenna_rounds.rst`). Skew is measured as the Block
+Specification, section 9.3, gives it, the latest late arrival against the earliest early arrival with the common
+path credited. Idle power has had three changes, measured at the clock tree stage (`runs/r29_r32_idle_power.rst`).
+Commit `8518487` mends four faults of release 1.0 found by directed simulation in legal use: slots and the newest
+time that outlived half the time range, a merger that passed words queued behind a full merger buffer, a column
+reset whose pointer clear read as one Gray step, and a `FLUSH` written below the running idle count (Boerne-HPU
+Design Review, cases FR-1 to FR-6, with the cases that a review of the fixes left open or stated). Each mend has a
+bench segment that failed before it, and the bench, coverage and mutants pass on it.
+
+Run r35 laid commit `8518487` out from a clean checkout (`runs/r33_r36_repairs_layout.rst`). At its clock tree
+stage idle power reads 14.90%, within the limit, every region mean lies in its band, and clk_core skew reads
+0.937 ns and clk_col 3.109 ns and 0.814 ns, before the trims. Its global route session read -0.883 ns of setup after
+repair, and the run was stopped in the repair session that follows the antenna diodes, so no final database of the
+repaired design exists and it has had no sign-off run. The reference rebuild of the previous design (run r33) ended
+the global route stage at -1.844 ns on the merger to engine hit paths, where 9,390 antenna diodes and a 2.4 mm
+single-load wire undo the setup repair. The figures of the table above are therefore still run r24's except where a
+row names another run.
 
 Known weaknesses of the bench, with the mutant survivors they leave, are listed in the Boerne-HPU Design Review,
 section 3 (`doc/design_review.rst`).

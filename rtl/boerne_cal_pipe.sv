@@ -28,6 +28,7 @@ module boerne_cal_pipe
 
     output logic                  busy,
     output logic                  in_flight,
+    output logic                  head_keep,
     output logic                  column_error,
     output logic                  threshold_drop
 );
@@ -92,16 +93,23 @@ module boerne_cal_pipe
     // Stages 1 and 2
     // ------------------------------------------------------------------------
     logic       stage1_valid;
+    logic       stage1_keep;
     logic       stage2_valid;
     link_word_t stage1_word;
     link_word_t stage2_word;
 
+    // The head word is judged ahead of stage 2 as well, so that the catch-up
+    // flag can tell a word that will be dropped from a hit
+    assign head_keep = (head.column[5:3] == COLUMN_GROUP) & (head.tot >= threshold_local);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage1_valid <= 1'b0;
+            stage1_keep  <= 1'b0;
             stage2_valid <= 1'b0;
         end else begin
             stage1_valid <= pop;
+            stage1_keep  <= pop & head_keep;
             stage2_valid <= stage1_valid;
         end
     end
@@ -199,6 +207,7 @@ module boerne_cal_pipe
         transport.energy = output_below_offset ? '0 : product[17:4];
     end
 
-    assign in_flight = stage1_valid | stage2_valid | output_valid | hit_valid;
+    // a hit on its way to the merger
+    assign in_flight = stage1_keep | keep | output_valid | hit_valid;
 
 endmodule

@@ -25,7 +25,6 @@ module boerne_cluster_engine
     input  logic        members_enable,
     input  logic        flush_cmd,
     input  logic        block_idle,
-    input  logic        merger_holding,
     output logic [5:0]  open_slots,
     output logic        hit_in,
     output logic        cluster_out,
@@ -521,14 +520,14 @@ module boerne_cluster_engine
     logic [19:0] newest_gap;
     logic        newest_behind;
     logic        newest_load;
-    logic        newest_aged;
+    logic [2:0]  newest_age;
     logic        newest_expire;
     logic        engine_holds;
 
     assign newest_gap    = newest - entry.time_stamp;
     assign newest_behind = (~newest_gap[19] & (newest_gap[18] | newest_gap[17])) | (newest_gap == 20'h80000);
     assign newest_load   = entry_valid & (newest_valid ? (|newest_gap[19:17]) : entry_new);
-    assign newest_expire = age_tick & newest_aged;
+    assign newest_expire = age_tick & (newest_age == 3'd7);
     assign engine_holds  = entry_valid | hit_valid | (|(slot_open & ~release_slot));
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -536,7 +535,7 @@ module boerne_cluster_engine
             newest       <= '0;
             newest_limit <= '0;
             newest_valid <= 1'b0;
-            newest_aged  <= 1'b0;
+            newest_age   <= '0;
             newest_jump  <= 1'b0;
         end else begin
             if (newest_load) begin
@@ -549,9 +548,9 @@ module boerne_cluster_engine
             newest_jump  <= entry_valid & newest_valid & newest_behind;
 
             if (newest_load) begin
-                newest_aged <= 1'b0;
-            end else if (age_tick) begin
-                newest_aged <= 1'b1;
+                newest_age <= '0;
+            end else if (age_tick && newest_age != 3'd7) begin
+                newest_age <= newest_age + 3'd1;
             end
         end
     end
@@ -560,28 +559,22 @@ module boerne_cluster_engine
     // Age epoch
     // ------------------------------------------------------------------------
 
-    // A tick every 2^14 cycles. An open slot is set closing, and the newest
-    // time stops being valid, at the second tick after it was opened or
-    // loaded. The count runs on the engine clock, which runs whenever a slot
-    // is open or a hit is in the engine.
-    //
-    // The count stops while a hit waits for a free slot or a catch-up flag
-    // holds a hit in the merger, so that no cluster is aged out while one of
-    // its hits waits inside the block.
-    logic [13:0] epoch_count;
-    logic        age_hold;
+    // A tick every 7,500 cycles (100 us). An open slot is set closing, and the
+    // newest time stops being valid, at the eighth tick after it was opened
+    // or loaded, 52,500 to 60,000 cycles later and so inside half the time
+    // range. The count runs whatever holds the block, on the engine clock,
+    // which runs whenever a slot is open or a hit is in the engine.
+    localparam logic [12:0] EPOCH_LAST = 13'd7499;
+
+    logic [12:0] epoch_count;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             epoch_count <= '0;
             age_tick    <= 1'b0;
-            age_hold    <= 1'b0;
         end else begin
-            age_hold <= hit_stays | merger_holding;
-            if (!age_hold) begin
-                epoch_count <= epoch_count + 14'd1;
-            end
-            age_tick <= ~age_hold & (epoch_count == '1);
+            epoch_count <= (epoch_count == EPOCH_LAST) ? '0 : epoch_count + 13'd1;
+            age_tick    <= (epoch_count == EPOCH_LAST);
         end
     end
 

@@ -206,17 +206,17 @@ module boerne_engine_slot
     // ------------------------------------------------------------------------
 
     logic        time_expired;
-    logic        aged;
+    logic [2:0]  age;
     logic        close_now;
 
     // earliest + WINDOW + LATE is earlier than the newest time
     assign time_expired = newest_valid & time_earlier(earliest, newest_limit);
-    assign close_now    = open & (time_expired | close_all | (age_tick & aged));
+    assign close_now    = open & (time_expired | close_all | (age_tick & (age == 3'd7)));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             open    <= 1'b0;
-            aged    <= 1'b0;
+            age     <= '0;
             closing <= 1'b0;
             picked  <= 1'b0;
         end else begin
@@ -226,11 +226,11 @@ module boerne_engine_slot
                 open <= 1'b0;
             end
 
-            // second epoch tick after the slot opened
+            // epoch ticks since the slot opened
             if (allocate) begin
-                aged <= 1'b0;
-            end else if (age_tick) begin
-                aged <= 1'b1;
+                age <= '0;
+            end else if (age_tick && age != 3'd7) begin
+                age <= age + 3'd1;
             end
 
             if (release_slot) begin

@@ -73,6 +73,7 @@ module boerne_hpu
     logic [LINKS-1:0]                 credit_return;
     logic [LINKS-1:0]                 pipe_busy;
     logic [LINKS-1:0]                 in_flight;
+    logic [LINKS-1:0]                 head_keep;
     logic [LINKS-1:0]                 column_error;
     logic [LINKS-1:0]                 threshold_drop;
 
@@ -80,7 +81,6 @@ module boerne_hpu
     logic [HIT_WIDTH-1:0]             engine_hit;
     logic                             engine_ready;
     logic                             merger_nonempty;
-    logic                             merger_holding;
     logic                             engine_busy;
     logic [5:0]                       open_slots;
     logic                             hit_in;
@@ -237,6 +237,7 @@ module boerne_hpu
             .arriving       (fifo_arriving[k]),
             .pop            (pop[k]),
             .pipe_busy      (in_flight[k]),
+            .head_keep      (head_keep[k]),
             .catchup_cycles (catchup_cycles),
             .catch_up       (catch_up[k])
         );
@@ -259,6 +260,7 @@ module boerne_hpu
             .credit_return  (credit_return[k]),
             .busy           (pipe_busy[k]),
             .in_flight      (in_flight[k]),
+            .head_keep      (head_keep[k]),
             .column_error   (column_error[k]),
             .threshold_drop (threshold_drop[k])
         );
@@ -292,7 +294,6 @@ module boerne_hpu
         .in_valid       (engine_valid),
         .in_hit         (engine_hit),
         .in_ready       (engine_ready),
-        .holding        (merger_holding),
         .nonempty       (merger_nonempty)
     );
 
@@ -312,7 +313,6 @@ module boerne_hpu
         .members_enable (members_enable),
         .flush_cmd      (flush_command),
         .block_idle     (block_idle),
-        .merger_holding (merger_holding),
         .open_slots     (open_slots),
         .hit_in         (hit_in),
         .cluster_out    (cluster_out),

@@ -23,6 +23,7 @@ module boerne_link_ingress
     input  logic                  pop,
 
     input  logic                  pipe_busy,
+    input  logic                  head_keep,
     input  logic [7:0]            catchup_cycles,
     output logic                  catch_up
 );
@@ -244,6 +245,7 @@ module boerne_link_ingress
     logic [4:0] read_pointer_next;
     logic       write_step;
     logic       read_advance;
+    logic       single;
 
     boerne_sync #(
         .WIDTH       (5),
@@ -269,16 +271,19 @@ module boerne_link_ingress
             read_pointer <= '0;
             read_gray    <= '0;
             empty        <= 1'b1;
+            single       <= 1'b0;
         end else if (!core_ready) begin
             write_view   <= '0;
             read_pointer <= '0;
             read_gray    <= '0;
             empty        <= 1'b1;
+            single       <= 1'b0;
         end else begin
             write_view   <= write_view_next;
             read_pointer <= read_pointer_next;
             read_gray    <= bin_to_gray(read_pointer_next);
             empty        <= (read_pointer_next == write_view_next);
+            single       <= (read_pointer_next + 5'd1 == write_view_next);
         end
     end
 
@@ -309,6 +314,7 @@ module boerne_link_ingress
     logic       stalled_next;
     logic       waited;
     logic       waited_next;
+    logic       fifo_holds;
     logic       drained;
     logic       quiet;
     logic [7:0] quiet_count;
@@ -325,7 +331,10 @@ module boerne_link_ingress
         .sync_out (stall_core)
     );
 
-    assign drained          = empty & ~pipe_busy;
+    // Words that the pipe will drop are no backlog, so a FIFO that holds only
+    // such a word at its head counts as drained
+    assign fifo_holds       = ~empty & (head_keep | ~single);
+    assign drained          = ~fifo_holds & ~pipe_busy;
     assign quiet            = ~stall_core & drained;
     assign quiet_count_next = {1'b0, quiet_count} + 9'd1;
 
@@ -346,10 +355,11 @@ module boerne_link_ingress
 
     // A word that waits for a credit is as late as one held by a stall. Its
     // backlog lies wholly in the FIFO and the pipe, so this cause ends once
-    // both are empty. It is read back from catch_up, which is exact because
-    // the stall cause clears only in a cycle in which both are empty.
+    // neither holds a hit. It is read back from catch_up, which is exact
+    // because the stall cause clears only in a cycle in which both are
+    // drained.
     assign waited      = catch_up & ~stalled;
-    assign waited_next = (~empty & ~pop) | (waited & ~drained);
+    assign waited_next = (fifo_holds & ~pop) | (waited & ~drained);
 
     // catch_up is a flop of its own, so the merger's selection starts at a flop
     always_ff @(posedge clk_core or negedge rst_core_n) begin

@@ -18,7 +18,6 @@ module boerne_merger
     output logic                            in_valid,
     output logic [HIT_WIDTH-1:0]            in_hit,
     input  logic                            in_ready,
-    output logic                            holding,
 
     output logic                            nonempty
 );
@@ -151,7 +150,6 @@ module boerne_merger
     assign waiting = (catch_up & ~present) != '0;
     assign load    = ~in_valid | in_ready;
     assign issue   = load & ~waiting;
-    assign holding = waiting & (present != '0);
     assign dequeue = issue ? select : '0;
 
     always_ff @(posedge clk or negedge rst_n) begin

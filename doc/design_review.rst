@@ -209,8 +209,8 @@ top-level testbench, unless a script or report is named.
        slots kept a stale newest time valid, so every cluster after the pause split, and a slot stayed open for
        1 ms while only words below ``TOT_THRESHOLD`` arrived, because the FLUSH idle count needs an idle block.
      - high
-     - Open slots and the newest time age out 16,384 to 32,768 core cycles after they are loaded, whatever keeps
-       the block busy, and a hit far behind the newest time closes every open slot (sections 7.3, 7.4).
+     - Open slots and the newest time age out 52,500 to 60,000 core cycles after they are opened or loaded,
+       whatever holds the block, and a hit far behind the newest time closes every open slot (sections 7.3, 7.4).
      - backpressure, rollover, idle
    * - FR-2
      - While the merger waited behind a flagged link, another link filled its merger buffer and queued words in
@@ -245,16 +245,17 @@ top-level testbench, unless a script or report is named.
        the last free slot, a far hit waited for a slot, the second hit waited behind it, and the slot aged out.
        A column reset as long split a cluster whose second hit was held in the merger.
      - high
-     - The age count stops while a hit waits for a free slot or a catch-up flag holds a hit in the merger
-       (section 7.4).
+     - The age close comes 52,500 to 60,000 core cycles after a slot opens, so a wait shorter than 0.7 ms less
+       ``WINDOW`` + ``LATE`` ages out no cluster (section 7.4).
      - backpressure, reset_col
    * - FR-7
      - A flagged link that receives words below ``TOT_THRESHOLD`` at least once every ``CATCHUP`` cycles keeps its
        flag set with an empty merger buffer, so the merger issues nothing and the other links stall.
      - high
-     - None in this release. The behaviour is stated (section 6.3). Dropping such words at the FIFO head without a
-       credit would end it.
-     - none
+     - A word that the pipe will drop is no hit for the flag. The pipe judges the FIFO head and its first stage
+       by the tests of its second stage, and a FIFO whose only word is such a word counts as holding none
+       (section 6.3).
+     - reset_col
    * - FR-8
      - With ``CATCHUP`` below 8, the stall cause cleared before a word held at the port during a reset reached the
        read side, and that word was merged out of order.
@@ -294,6 +295,23 @@ top-level testbench, unless a script or report is named.
      - At ``WINDOW`` = ``LATE`` = 65,535, a jump hit could join a slot that its own jump set closing.
      - low
      - The outcome is stated (section 7.3).
+     - none
+   * - FR-15
+     - With the age count stopped by the mend of FR-6, a record-port stall of 1.434 to 1.638 ms left the open
+       slots and the newest time as they were. The new hits compared as slightly earlier than the newest time and
+       were no jump, so all 160 were lost, or with half the slots closing, 3 to 9 of 80 pairs split.
+     - high
+     - The age count runs whatever holds the block, and the age close moves to 52,500 to 60,000 core cycles
+       (section 7.4).
+     - backpressure
+   * - FR-16
+     - Hits held in the links through a stall longer than half the range load the newest time again after it has
+       aged. New hits that follow them by 1.434 to 1.638 ms compare as slightly earlier than it, and each opens a
+       slot that closes at once, until that newest time ages (at most 60,000 core cycles).
+     - medium
+     - None in this release. The behaviour is stated (section 7.3). A jump threshold of ``WINDOW`` + ``LATE``
+       behind the newest time would end it, but would also let every word later than the spread close all open
+       slots.
      - none
 
 2 Not Judged

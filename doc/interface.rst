@@ -98,9 +98,9 @@ A record transfers at a rising ``clk_core`` edge at which ``rec_valid`` and ``re
 ``rec_data`` keeps the last record presented, or 0 after a core reset. Only a core reset ends a record without a
 transfer. ``rec_ready`` may be held low for any time. The block then holds up to five records (four in its output
 FIFO and one on the port), the backpressure reaches the links as ``link_stall``, and no hit is lost while any slot
-is closing. A stall shorter than half the time range (0.819 ms) changes no cluster. After a longer stall, clusters
-whose hits straddle its end can split, and hits can be lost in the case given in the Boerne-HPU Block
-Specification, sections 7.3 and 7.4.
+is closing. A stall shorter than 52,500 core cycles (0.7 ms) less ``WINDOW`` + ``LATE`` changes no cluster. After a
+longer stall, clusters whose hits straddle its end can split, and after one longer than half the time range
+(0.819 ms) new hits can split in the case given in the Boerne-HPU Block Specification, section 7.3.
 
 Every cluster produces one summary record. When bit 5 of the summary is 1, exactly ceil(M / 2) member records
 follow it directly, with M the lower of the size (bits 11:6) and ``SEGMENT``. Records of different clusters may leave
@@ -289,8 +289,8 @@ metastable), so at most 21 words per link. It also loses every hit past the FIFO
 
 A column reset raises the stall of all eight links, so it sets every catch-up flag (Boerne-HPU Block Specification,
 section 6.3). The merger issues no hit while a link with its flag set has an empty merger buffer, so the first hits
-after a column reset wait until the flags clear, ``CATCHUP`` core cycles after the links are quiet again. A core
-reset sets every catch-up flag in the same way.
+after a column reset wait until the flags clear, ``CATCHUP`` core cycles after the links are quiet again. Words that
+the pipe drops leave a link quiet. A core reset sets every catch-up flag in the same way.
 
 After a reset ends, each port returns in its own time. ``link_stall`` falls about ten clk_col cycles after the later
 of the two domains leaves reset, when the FIFO handshake has ended (Boerne-HPU Block Specification, section 10), and

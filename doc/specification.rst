@@ -309,9 +309,9 @@ Cause        Set in a cycle in which               Cleared after
 ===========  ====================================  ================================================================
 Stall        the synchronized ``link_stall`` is    ``CATCHUP`` consecutive core cycles (default 32) in which the
              high                                  synchronized stall is low and the FIFO, pipe and transport
-                                                   register hold no word
-Credit wait  the FIFO is not empty and the link    the first core cycle in which the FIFO, pipe and transport
-             has no credit                         register hold no word
+                                                   register hold no hit
+Credit wait  the FIFO holds a hit and the link     the first core cycle in which the FIFO, pipe and transport
+             has no credit                         register hold no hit
 ===========  ====================================  ================================================================
 
 After a stall the matrix may still hold words at the port, so the stall cause waits ``CATCHUP`` cycles. A word held
@@ -324,10 +324,10 @@ A word that finds no credit when the empty flag falls (edge e0 of section 5) wou
 soonest, and its link's flag is set from e1, so the merger never passes it. The flag never holds back the link's own
 pipe, so a wait ends when the link's next hit reaches its buffer or when the flag clears.
 
-Words that the pipe drops (a ToT below ``TOT_THRESHOLD`` or a column error) count as words in the FIFO and the pipe.
-A flagged link that receives such words at least once every ``CATCHUP`` cycles, or without pause in a credit wait,
-keeps its flag set. While its merger buffer stays empty the merger issues nothing, and the other links fill and
-stall until that link delivers a kept hit or its words stop.
+A word that the pipe will drop (a ToT below ``TOT_THRESHOLD`` or a column error) is no hit here. The pipe judges the
+FIFO's head word and the word in its first stage by the same tests as its second stage, and a FIFO whose only word
+is such a word counts as holding no hit. A link that receives only such words therefore clears its flag as a quiet
+link does, and never holds the merger.
 
 
 7 Cluster Engine
@@ -372,19 +372,18 @@ follow a jump of more than half the range, as when hits held in the block by a l
 by new hits. It is taken as a time jump, which also sets every open slot closing (section 7.4).
 
 The valid bit is cleared when no slot is taken and no hit is in the engine, and when the newest time ages, at the
-second tick of the age epoch (section 7.4) after its last load. An aged newest time is not loaded again from a
+eighth tick of the age epoch (section 7.4) after its last load. An aged newest time is not loaded again from a
 hit that was already held in the entry register, because that hit is older still, and the next hit to enter the
 register loads it. A stale newest time therefore does not close new slots at once after a pause or a stall longer
-than half the range, except in the case below.
+than half the range.
 
 The jump hit is matched before the closing flags change. When 2 x ``WINDOW`` + ``LATE`` reaches 2^17, it can
 therefore join a slot within ``WINDOW`` of it, which its jump then sets closing.
 
-A jump is recognized only when the new hits lie less than 2^20 - 2^17 LSBs (1.434 ms) past the newest time. When
-three or more hits are held in the block by a record-port stall and the hits that follow them lie 1.434 to 1.638 ms
-later, those hits compare as slightly earlier than the newest time. Until the newest time ages, at most 32,768
-core cycles after the last held hit, their slots close at once, and they are lost while the held hits' clusters take
-every slot.
+A jump is recognized only when the new hits lie less than 2^20 - 2^17 LSBs (1.434 ms) past the newest time. Hits
+held in the links through a stall longer than half the range load the newest time again once the stall ends. New
+hits that follow them by 1.434 to 1.638 ms compare as slightly earlier than that newest time, and their slots close
+at once until it ages, at most 60,000 core cycles later.
 
 7.4 Close Conditions
 --------------------
@@ -392,7 +391,7 @@ every slot.
 An open slot starts closing when one of the following first holds:
 
 * the newest time is valid and earliest + ``WINDOW`` + ``LATE`` is earlier than the newest time,
-* the second tick of the age epoch since the slot opened,
+* the eighth tick of the age epoch since the slot opened,
 * a time jump (section 7.3),
 * the FLUSH idle count reaches or passes ``FLUSH``,
 * a flush command is written (``CTRL.FLUSH_CMD``).
@@ -407,32 +406,31 @@ The closing flag then stays set until the slot is freed, and a closing slot matc
 held, a slot that waits behind a full output FIFO for longer than half the time range still closes, even though
 its close condition would no longer hold after the wrap.
 
-The age epoch ticks every 16,384 counted core cycles. Its counter runs on the engine clock, which runs whenever a
-slot is taken or a hit is in the engine, and it stops after every cycle in which a hit waits for a free slot
-(section 7.5) or a catch-up flag holds a hit in a merger buffer (section 6.3). A slot is set closing by age 16,384 to
-32,768 counted cycles after it opened, whether or not hits arrive. Because the count stops while a hit waits inside
-the block, no cluster is aged out while one of its hits waits there, however long the record port or a column reset
-holds it. The bounds are derived below at the 75 MHz core clock.
+The age epoch ticks every 7,500 core cycles (100 us). Its counter runs on the engine clock, which runs whenever a
+slot is taken or a hit is in the engine, and nothing else stops it. Each slot counts the ticks since it opened, and
+the newest time those since its last load. A slot is set closing by age 52,500 to 60,000 core cycles after it
+opened, whether or not hits arrive and whatever holds the block. The bounds are derived below at the 75 MHz core
+clock.
 
 ==========================================================  ===========  ==========
 Quantity                                                    Core cycles  Time LSBs
 ==========================================================  ===========  ==========
 Half the time range                                         61,440       524,288
-Latest close by age                                         32,768       279,620
-Earliest close by age                                       16,384       139,810
+Latest close by age                                         60,000       512,000
+Earliest close by age                                       52,500       448,000
 Largest ``WINDOW`` + ``LATE``                               15,360       131,070
-Left for the delay from a hit's time stamp to the engine    28,672       244,668
+Left for the delay from a hit's time stamp to the engine    1,440        12,288
 ==========================================================  ===========  ==========
 
 The earliest close by age comes after the largest ``WINDOW`` + ``LATE``, so no slot is aged out while a hit that
-belongs to it can still arrive. The latest close leaves 28,672 cycles (0.382 ms) to half the range. A slot whose
-hits reached the engine within 0.382 ms of their time stamps therefore closes before any arriving hit lies half a
-range past its earliest time. A slot opened by a hit that waited longer is closed by the time jump of the first
-later hit or by its age.
+belongs to it can still arrive. A wait inside the block shorter than 52,500 cycles less ``WINDOW`` + ``LATE``
+(0.7 ms at most) therefore splits no cluster. A slot whose hits reached the engine within 19.2 us of their time
+stamps closes before any arriving hit lies half a range past its earliest time. A slot opened by a hit that waited
+longer is closed by the time jump of the first later hit or by its age.
 
-After a wait longer than half the range, the held hits and the new ones no longer compare in a consistent order. A
-cluster whose hits straddle the end of such a wait can split, and a new hit one whole range (1.638 ms) after a held
-cluster can join it.
+After a longer wait, a cluster whose hits straddle its end can split, because its slot ages out first. After a wait
+longer than half the range, the held hits and the new ones no longer compare in a consistent order, and a new hit
+one whole range (1.638 ms) after a held cluster can join it.
 
 The FLUSH idle count counts core cycles in which no hit is anywhere in the block. This means every link FIFO is empty
 as seen by its read side, every pipe and transport register is empty, every merger buffer is empty and the engine

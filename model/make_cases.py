@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import collections
 import itertools
 import math
 import os
@@ -454,9 +455,16 @@ class Case:
 
 
 def tables(case, segment_index):
-    """Coefficient words and walk curve in use during a segment."""
+    """Coefficient words and walk curve in use during a segment.
+
+    A segment after an appended part keeps the part's words, and a pixel or
+    ToT first used after the part has only the run's own.
+    """
     segment = case.segments[segment_index]
-    return segment.coefficients or case.coefficients, segment.curve or case.curve
+    coefficients = case.coefficients if segment.coefficients is None else \
+        collections.ChainMap(segment.coefficients, case.coefficients)
+    curve = case.curve if segment.curve is None else collections.ChainMap(segment.curve, case.curve)
+    return coefficients, curve
 
 
 def raw_word(case, hit, coefficients=None):
@@ -779,13 +787,15 @@ def set_registers(case, cycle, **values):
 
 
 def lone_pixels(case, count, links):
-    """Pixels far from every site, for single hits."""
+    """Pixels far from every site, for single hits, and clear of the tables of an appended part."""
+    loaded = case.segment.coefficients or {}
     pixels = []
     while len(pixels) < count:
         link = case.rng.choice(links)
         column = 8 * link + case.rng.randint(0, 7)
         row = case.rng.randint(0, 63)
-        if (column, row) not in case.coefficients and all(abs(column - c) > 2 or abs(row - r) > 2 for c, r in pixels):
+        if (column, row) not in case.coefficients and (column, row) not in loaded and \
+                all(abs(column - c) > 2 or abs(row - r) > 2 for c, r in pixels):
             case.pixel(column, row)
             case.reserved_pixels.add((column, row))
             pixels.append((column, row))
@@ -2394,20 +2404,23 @@ def append_part(case, part, event_base=0):
     """Append a case made on its own as the last segments of a run, with its words, times and tables unchanged.
 
     The part starts once every slot of the run has closed. Its coefficient
-    words and walk entries are written over AHB beforehand, where the run's
-    own tables differ, so that its link words and records are those of the
-    part alone. Its column resets are numbered after the run's own.
+    words and walk entries are written over AHB beforehand, where the tables
+    in use differ, so that its link words and records are those of the part
+    alone. The tables in use then hold the run's own words with those of
+    every part appended so far. Its column resets are numbered after the
+    run's own.
     """
     for name in ("window", "late", "members", "threshold", "flush"):
         assert getattr(case.segment, name) == getattr(part.segments[0], name), (case.name, name)
-    coefficients = dict(case.coefficients)
+    loaded_coefficients, loaded_curve = tables(case, len(case.segments) - 1)
+    coefficients = dict(loaded_coefficients)
     coefficients.update(part.coefficients)
-    curve = dict(case.curve)
+    curve = dict(loaded_curve)
     curve.update(part.curve)
     loads = [(model.bank_address(column, row), word) for (column, row), word in sorted(part.coefficients.items())
-             if case.coefficients.get((column, row)) != word]
+             if loaded_coefficients.get((column, row)) != word]
     loads += [(model.walk_address(tot), value) for tot, value in sorted(part.curve.items())
-              if case.curve.get(tot) != value]
+              if loaded_curve.get(tot) != value]
 
     # every slot closed, run counters read, part tables loaded
     last = case.last_cycle()

@@ -1141,6 +1141,9 @@ def build_backpressure():
     # a cluster across a port hold longer than the age bound
     append_part(case, port_hold_cluster())
     lost_so_far(case, case.last_cycle() + 200)
+
+    # touching pairs after a hold of 1.5 ms, past the range in which a time jump is seen
+    stale_output_held(case, case.last_cycle() + pause_cycles(model.DEFAULT_FLUSH) + 40, hold=WRAP_HOLD_CYCLES)
     return case
 
 
@@ -1988,6 +1991,10 @@ HALF_RANGE_CYCLES  = model.TIME_HALF // 16
 MILLISECOND_CYCLES = 40000
 STALE_THRESHOLD    = 100
 
+# A hold of 1.5 ms puts new hits 2^20 - 2^17 to 2^20 LSBs past the held ones,
+# where they compare as slightly earlier and no time jump is seen.
+WRAP_HOLD_CYCLES = 60000
+
 
 def quiet(case, cycle, until):
     """No transfer or record is due from cycle to until, so the activity watchdog waits."""
@@ -2051,12 +2058,15 @@ def lost_so_far(case, cycle):
     case.read(cycle, REGISTER_LOST, totals["lost"])
 
 
-def stale_output_held(case, cycle, closing=1):
-    """Every slot taken behind a held output and one hit waiting for 1 ms, then touching pairs.
+def stale_output_held(case, cycle, closing=1, hold=MILLISECOND_CYCLES):
+    """Every slot taken behind a held output and one hit waiting for hold link cycles, then touching pairs.
 
     Five records fill the output. The oldest slots close once the others open,
     and the hit at T + 100 finds no free slot, so it waits for a closing slot.
     The pairs come more than half the range after every time held in the slots.
+    After a hold of 1.434 to 1.638 ms they compare as slightly earlier than
+    the newest time, so only slots and a newest time that age out during the
+    hold let them open slots of their own.
     """
     ctrl = CTRL_MEMBERS if case.segment.members else 0
     case.write(cycle - 40, REGISTER_FLUSH, model.DEFAULT_FLUSH)
@@ -2078,16 +2088,16 @@ def stale_output_held(case, cycle, closing=1):
         last = max(last, send_lone(case, pixels[5 + number], time, taken - 19 if number < closing else taken))
     send_lone(case, pixels[-1], base + 100, last + 4)
 
-    # output held for 1 ms from the start
-    release = cycle + MILLISECOND_CYCLES
+    # output held from the start
+    release = cycle + hold
     quiet(case, last + 40, release + 40)
     case.action(release, ACTION_READY, data=case.ready)
 
-    start = taken + MILLISECOND_CYCLES + 40
+    start = taken + hold + 40
     case.new_segment(start, ordered=True)
     end = boundary_pairs(case, start, 80)
     lost_so_far(case, end + 200)
-    case.watchdog_us += 1100
+    case.watchdog_us += int(hold * COL_NS / 1000) + 100
     return end + 400
 
 

@@ -880,6 +880,16 @@ def build_reset(domain):
         # a cluster across a column reset longer than the age bound
         append_part(case, column_reset_cluster(), event_base=7 + len(CATCHUP_VALUES))
         lost_so_far(case, case.last_cycle() + 40)
+
+        # a catch-up flag kept set by words that the pipe drops, below the threshold and then column errors
+        cycle = case.last_cycle() + 40
+        case.write(cycle, REGISTER_CTRL, CTRL_FLUSH)
+        case.write(cycle, REGISTER_THRESHOLD, STALE_THRESHOLD)
+        cycle += 400
+        words = (("threshold", 2400), ("column_error", 1600))
+        for event, (kind, length) in enumerate(words, 9 + len(CATCHUP_VALUES)):
+            cycle = dropped_catchup(case, cycle, event, kind, length)
+        case.write(cycle, REGISTER_THRESHOLD, 0)
     return case
 
 
@@ -1977,6 +1987,7 @@ def build_slots():
 ACTION_QUIET       = 0x20
 ACTION_TIMED_WRITE = 0x21
 ACTION_MARK        = 0x22
+ACTION_RECORDS     = 0x23
 
 # Arguments of a timed write
 TIMED_REFERENCE = 0x00
@@ -2592,6 +2603,83 @@ def column_reset_cluster():
     case.read(release + 400, REGISTER_STATUS, 0x01000000, 0x3F0000FF)
     case.watchdog_us += length_ns // 1000
     return case
+
+# ----------------------------------------------------------------------------
+# Catch-up flag held by words that the pipe drops
+# ----------------------------------------------------------------------------
+
+# Link, and link cycles of the dropped words, the pairs and the record checks
+DROPPED_LINK   = 6
+DROPPED_PERIOD = 8
+PAIRS_FROM     = 400
+PAIR_PERIOD    = 10
+RECORD_LATENCY = 80
+RECORD_CHECKS  = 200
+
+# The first dropped word is presented while rst_col_n is low, so that it is
+# taken at the first edge with link_stall low, 20 link cycles after the reset
+# action, and the next ones follow it.
+STALL_EDGES = 20
+
+
+def dropped_catchup(case, cycle, event, kind, length):
+    """A column reset, then a word that the pipe drops every eight link cycles on link 6, and pairs on the others.
+
+    The reset sets every catch-up flag. Link 6 takes its first word at the
+    first edge with link_stall low and one every eight link cycles (5 Mword/s)
+    for length link cycles, so its flag never sees CATCHUP quiet cycles. From
+    10 us on, the other links take touching pairs in time order, one pair
+    every ten link cycles, each word at the edge of its time. Every pair must
+    come out as one record within 2 us of its last word, which is checked
+    every 5 us, and no other link may raise link_stall. A flush command ends
+    the segment, so that the next one can follow 10 us after the words;
+    returns its first cycle.
+    """
+    case.new_segment(cycle, ordered=True, directed=False, threshold=STALE_THRESHOLD, flush=model.DEFAULT_FLUSH)
+    case.action(cycle, ACTION_RESET, event, 200, 400, argument=1 | RESET_SHORT)
+
+    # dropped words on link 6
+    first = cycle + STALL_EDGES
+    noise = [cycle + 4] + list(range(first + DROPPED_PERIOD, first + length, DROPPED_PERIOD))
+    for word_cycle in noise:
+        assert case.stray(word_cycle, DROPPED_LINK, kind) is not None
+
+    # pairs on the other links, with the records counted as they leave
+    links = [link for link in range(8) if link != DROPPED_LINK]
+    start = first + PAIRS_FROM
+    end = first + length
+    case.action(start - 1, ACTION_MARK)
+    case.action(start - 1, ACTION_STALL_CLEAR, mask=0xFF ^ 1 << DROPPED_LINK)
+    sent = []
+    for number, pair_cycle in enumerate(range(start, end - 1, PAIR_PERIOD)):
+        link = links[number % len(links)]
+        column = 8 * link + 2 + 3 * (number // len(links) % 2)
+        row = 6 + 13 * (number // (2 * len(links)) % 4)
+        pixels = [(column, row), (column + 1, row)]
+        for pixel in pixels:
+            case.pixel(*pixel)
+        fine = case.rng.randint(0, 15)
+        cycles = [pair_cycle, pair_cycle + 1]
+        times = [case.time_at(c, fine) for c in cycles]
+        cluster = case.place_cluster(pixels, pair_cycle, 0, check=False, times=times, cycles=cycles,
+                                     tots=[good_tot(case), good_tot(case)])
+        assert cluster is not None, number
+        sent.append(pair_cycle + 1)
+    for check in range(start + RECORD_CHECKS, end + 1, RECORD_CHECKS):
+        due = sum(1 for last in sent if last + RECORD_LATENCY <= check)
+        case.action(check, ACTION_RECORDS, data=due)
+    case.action(end, ACTION_STALL_CHECK, data=0, mask=0xFF ^ 1 << DROPPED_LINK)
+    dropped_so_far(case, end + 40)
+    case.write(end + 300, REGISTER_CTRL, CTRL_FLUSH)
+    case.watchdog_us += int((length + 400) * COL_NS / 1000) + 100
+    return end + 400
+
+
+def dropped_so_far(case, cycle):
+    _, totals = prove(case, case.params.get("counted_from", 0))
+    case.read(cycle, REGISTER_DROPPED, totals["dropped"])
+    for link in range(8):
+        case.read(cycle, REGISTER_COLUMN + 4 * link, totals["column"][link])
 
 # ----------------------------------------------------------------------------
 # Main

@@ -979,6 +979,7 @@ module boerne_hpu_tb;
     localparam logic [7:0] ACTION_QUIET       = 8'h20;
     localparam logic [7:0] ACTION_TIMED_WRITE = 8'h21;
     localparam logic [7:0] ACTION_MARK        = 8'h22;
+    localparam logic [7:0] ACTION_RECORDS     = 8'h23;
 
     localparam logic [7:0] TIMED_REFERENCE = 8'h00;
     localparam logic [7:0] TIMED_BOUND     = 8'h01;
@@ -1047,6 +1048,11 @@ module boerne_hpu_tb;
             case (op)
                 ACTION_QUIET: last_activity = $realtime + data;
                 ACTION_MARK: record_mark = record_count;
+                ACTION_RECORDS: begin
+                    if (record_count - record_mark < data)
+                        fail($sformatf("%0d records since the mark, expected at least %0d", record_count - record_mark,
+                                       data));
+                end
                 ACTION_TIMED_WRITE: timed_write(address, data, argument, mask);
                 ACTION_WRITE: ahb_write(address, data);
                 ACTION_READ: begin

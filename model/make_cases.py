@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import collections
 import itertools
 import math
 import os
@@ -454,9 +455,16 @@ class Case:
 
 
 def tables(case, segment_index):
-    """Coefficient words and walk curve in use during a segment."""
+    """Coefficient words and walk curve in use during a segment.
+
+    A segment after an appended part keeps the part's words, and a pixel or
+    ToT first used after the part has only the run's own.
+    """
     segment = case.segments[segment_index]
-    return segment.coefficients or case.coefficients, segment.curve or case.curve
+    coefficients = case.coefficients if segment.coefficients is None else \
+        collections.ChainMap(segment.coefficients, case.coefficients)
+    curve = case.curve if segment.curve is None else collections.ChainMap(segment.curve, case.curve)
+    return coefficients, curve
 
 
 def raw_word(case, hit, coefficients=None):
@@ -779,13 +787,15 @@ def set_registers(case, cycle, **values):
 
 
 def lone_pixels(case, count, links):
-    """Pixels far from every site, for single hits."""
+    """Pixels far from every site, for single hits, and clear of the tables of an appended part."""
+    loaded = case.segment.coefficients or {}
     pixels = []
     while len(pixels) < count:
         link = case.rng.choice(links)
         column = 8 * link + case.rng.randint(0, 7)
         row = case.rng.randint(0, 63)
-        if (column, row) not in case.coefficients and all(abs(column - c) > 2 or abs(row - r) > 2 for c, r in pixels):
+        if (column, row) not in case.coefficients and (column, row) not in loaded and \
+                all(abs(column - c) > 2 or abs(row - r) > 2 for c, r in pixels):
             case.pixel(column, row)
             case.reserved_pixels.add((column, row))
             pixels.append((column, row))
@@ -870,6 +880,16 @@ def build_reset(domain):
         # a cluster across a column reset longer than the age bound
         append_part(case, column_reset_cluster(), event_base=7 + len(CATCHUP_VALUES))
         lost_so_far(case, case.last_cycle() + 40)
+
+        # a catch-up flag kept set by words that the pipe drops, below the threshold and then column errors
+        cycle = case.last_cycle() + 40
+        case.write(cycle, REGISTER_CTRL, CTRL_FLUSH)
+        case.write(cycle, REGISTER_THRESHOLD, STALE_THRESHOLD)
+        cycle += 400
+        words = (("threshold", 2400), ("column_error", 1600))
+        for event, (kind, length) in enumerate(words, 9 + len(CATCHUP_VALUES)):
+            cycle = dropped_catchup(case, cycle, event, kind, length)
+        case.write(cycle, REGISTER_THRESHOLD, 0)
     return case
 
 
@@ -1131,6 +1151,9 @@ def build_backpressure():
     # a cluster across a port hold longer than the age bound
     append_part(case, port_hold_cluster())
     lost_so_far(case, case.last_cycle() + 200)
+
+    # touching pairs after a hold of 1.5 ms, past the range in which a time jump is seen
+    stale_output_held(case, case.last_cycle() + pause_cycles(model.DEFAULT_FLUSH) + 40, hold=WRAP_HOLD_CYCLES)
     return case
 
 
@@ -1964,6 +1987,7 @@ def build_slots():
 ACTION_QUIET       = 0x20
 ACTION_TIMED_WRITE = 0x21
 ACTION_MARK        = 0x22
+ACTION_RECORDS     = 0x23
 
 # Arguments of a timed write
 TIMED_REFERENCE = 0x00
@@ -1977,6 +2001,10 @@ TIMED_SLACK = 4
 HALF_RANGE_CYCLES  = model.TIME_HALF // 16
 MILLISECOND_CYCLES = 40000
 STALE_THRESHOLD    = 100
+
+# A hold of 1.5 ms puts new hits 2^20 - 2^17 to 2^20 LSBs past the held ones,
+# where they compare as slightly earlier and no time jump is seen.
+WRAP_HOLD_CYCLES = 60000
 
 
 def quiet(case, cycle, until):
@@ -2041,12 +2069,15 @@ def lost_so_far(case, cycle):
     case.read(cycle, REGISTER_LOST, totals["lost"])
 
 
-def stale_output_held(case, cycle, closing=1):
-    """Every slot taken behind a held output and one hit waiting for 1 ms, then touching pairs.
+def stale_output_held(case, cycle, closing=1, hold=MILLISECOND_CYCLES):
+    """Every slot taken behind a held output and one hit waiting for hold link cycles, then touching pairs.
 
     Five records fill the output. The oldest slots close once the others open,
     and the hit at T + 100 finds no free slot, so it waits for a closing slot.
     The pairs come more than half the range after every time held in the slots.
+    After a hold of 1.434 to 1.638 ms they compare as slightly earlier than
+    the newest time, so only slots and a newest time that age out during the
+    hold let them open slots of their own.
     """
     ctrl = CTRL_MEMBERS if case.segment.members else 0
     case.write(cycle - 40, REGISTER_FLUSH, model.DEFAULT_FLUSH)
@@ -2068,16 +2099,16 @@ def stale_output_held(case, cycle, closing=1):
         last = max(last, send_lone(case, pixels[5 + number], time, taken - 19 if number < closing else taken))
     send_lone(case, pixels[-1], base + 100, last + 4)
 
-    # output held for 1 ms from the start
-    release = cycle + MILLISECOND_CYCLES
+    # output held from the start
+    release = cycle + hold
     quiet(case, last + 40, release + 40)
     case.action(release, ACTION_READY, data=case.ready)
 
-    start = taken + MILLISECOND_CYCLES + 40
+    start = taken + hold + 40
     case.new_segment(start, ordered=True)
     end = boundary_pairs(case, start, 80)
     lost_so_far(case, end + 200)
-    case.watchdog_us += 1100
+    case.watchdog_us += int(hold * COL_NS / 1000) + 100
     return end + 400
 
 
@@ -2394,20 +2425,23 @@ def append_part(case, part, event_base=0):
     """Append a case made on its own as the last segments of a run, with its words, times and tables unchanged.
 
     The part starts once every slot of the run has closed. Its coefficient
-    words and walk entries are written over AHB beforehand, where the run's
-    own tables differ, so that its link words and records are those of the
-    part alone. Its column resets are numbered after the run's own.
+    words and walk entries are written over AHB beforehand, where the tables
+    in use differ, so that its link words and records are those of the part
+    alone. The tables in use then hold the run's own words with those of
+    every part appended so far. Its column resets are numbered after the
+    run's own.
     """
     for name in ("window", "late", "members", "threshold", "flush"):
         assert getattr(case.segment, name) == getattr(part.segments[0], name), (case.name, name)
-    coefficients = dict(case.coefficients)
+    loaded_coefficients, loaded_curve = tables(case, len(case.segments) - 1)
+    coefficients = dict(loaded_coefficients)
     coefficients.update(part.coefficients)
-    curve = dict(case.curve)
+    curve = dict(loaded_curve)
     curve.update(part.curve)
     loads = [(model.bank_address(column, row), word) for (column, row), word in sorted(part.coefficients.items())
-             if case.coefficients.get((column, row)) != word]
+             if loaded_coefficients.get((column, row)) != word]
     loads += [(model.walk_address(tot), value) for tot, value in sorted(part.curve.items())
-              if case.curve.get(tot) != value]
+              if loaded_curve.get(tot) != value]
 
     # every slot closed, run counters read, part tables loaded
     last = case.last_cycle()
@@ -2569,6 +2603,83 @@ def column_reset_cluster():
     case.read(release + 400, REGISTER_STATUS, 0x01000000, 0x3F0000FF)
     case.watchdog_us += length_ns // 1000
     return case
+
+# ----------------------------------------------------------------------------
+# Catch-up flag held by words that the pipe drops
+# ----------------------------------------------------------------------------
+
+# Link, and link cycles of the dropped words, the pairs and the record checks
+DROPPED_LINK   = 6
+DROPPED_PERIOD = 8
+PAIRS_FROM     = 400
+PAIR_PERIOD    = 10
+RECORD_LATENCY = 80
+RECORD_CHECKS  = 200
+
+# The first dropped word is presented while rst_col_n is low, so that it is
+# taken at the first edge with link_stall low, 20 link cycles after the reset
+# action, and the next ones follow it.
+STALL_EDGES = 20
+
+
+def dropped_catchup(case, cycle, event, kind, length):
+    """A column reset, then a word that the pipe drops every eight link cycles on link 6, and pairs on the others.
+
+    The reset sets every catch-up flag. Link 6 takes its first word at the
+    first edge with link_stall low and one every eight link cycles (5 Mword/s)
+    for length link cycles, so its flag never sees CATCHUP quiet cycles. From
+    10 us on, the other links take touching pairs in time order, one pair
+    every ten link cycles, each word at the edge of its time. Every pair must
+    come out as one record within 2 us of its last word, which is checked
+    every 5 us, and no other link may raise link_stall. A flush command ends
+    the segment, so that the next one can follow 10 us after the words;
+    returns its first cycle.
+    """
+    case.new_segment(cycle, ordered=True, directed=False, threshold=STALE_THRESHOLD, flush=model.DEFAULT_FLUSH)
+    case.action(cycle, ACTION_RESET, event, 200, 400, argument=1 | RESET_SHORT)
+
+    # dropped words on link 6
+    first = cycle + STALL_EDGES
+    noise = [cycle + 4] + list(range(first + DROPPED_PERIOD, first + length, DROPPED_PERIOD))
+    for word_cycle in noise:
+        assert case.stray(word_cycle, DROPPED_LINK, kind) is not None
+
+    # pairs on the other links, with the records counted as they leave
+    links = [link for link in range(8) if link != DROPPED_LINK]
+    start = first + PAIRS_FROM
+    end = first + length
+    case.action(start - 1, ACTION_MARK)
+    case.action(start - 1, ACTION_STALL_CLEAR, mask=0xFF ^ 1 << DROPPED_LINK)
+    sent = []
+    for number, pair_cycle in enumerate(range(start, end - 1, PAIR_PERIOD)):
+        link = links[number % len(links)]
+        column = 8 * link + 2 + 3 * (number // len(links) % 2)
+        row = 6 + 13 * (number // (2 * len(links)) % 4)
+        pixels = [(column, row), (column + 1, row)]
+        for pixel in pixels:
+            case.pixel(*pixel)
+        fine = case.rng.randint(0, 15)
+        cycles = [pair_cycle, pair_cycle + 1]
+        times = [case.time_at(c, fine) for c in cycles]
+        cluster = case.place_cluster(pixels, pair_cycle, 0, check=False, times=times, cycles=cycles,
+                                     tots=[good_tot(case), good_tot(case)])
+        assert cluster is not None, number
+        sent.append(pair_cycle + 1)
+    for check in range(start + RECORD_CHECKS, end + 1, RECORD_CHECKS):
+        due = sum(1 for last in sent if last + RECORD_LATENCY <= check)
+        case.action(check, ACTION_RECORDS, data=due)
+    case.action(end, ACTION_STALL_CHECK, data=0, mask=0xFF ^ 1 << DROPPED_LINK)
+    dropped_so_far(case, end + 40)
+    case.write(end + 300, REGISTER_CTRL, CTRL_FLUSH)
+    case.watchdog_us += int((length + 400) * COL_NS / 1000) + 100
+    return end + 400
+
+
+def dropped_so_far(case, cycle):
+    _, totals = prove(case, case.params.get("counted_from", 0))
+    case.read(cycle, REGISTER_DROPPED, totals["dropped"])
+    for link in range(8):
+        case.read(cycle, REGISTER_COLUMN + 4 * link, totals["column"][link])
 
 # ----------------------------------------------------------------------------
 # Main

@@ -299,7 +299,7 @@ top-level testbench, unless a script or report is named.
    * - FR-15
      - With the age count stopped by the mend of FR-6, a record-port stall of 1.434 to 1.638 ms left the open
        slots and the newest time as they were. The new hits compared as slightly earlier than the newest time and
-       were no jump, so all 160 were lost, or with half the slots closing, 3 to 9 of 80 pairs split.
+       were no jump, so all 160 new hits were lost.
      - high
      - The age count runs whatever holds the block, and the age close moves to 52,500 to 60,000 core cycles
        (section 7.4).

@@ -101,6 +101,9 @@ r35    8518487   global route session,  -0.883     -10.9       -0.008 / +0.039  
                  ended
 r36    trial     legal placement        -11.146    -2140.1     -0.424 / -0.151      not run   none   not read
                  repair, merger window
+r37    381d164   global route session,  -0.899     -15.1       -0.527 / -0.013      left      none   not read
+                 repair session not
+                 ended
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -184,5 +187,8 @@ Runs r33 to r36 laid out the engine, merger and FIFO repairs (``runs/r33_r36_rep
 commit ``888379b`` from a clean checkout to the end of the global route stage, and its figures are read as r29's.
 Run r34 was stopped in global placement. Run r35 ran ``make signoff`` from a clean checkout of commit ``8518487``
 and was stopped in the global route stage's repair session; its figures are those of the global route session after
-timing repair, before the antenna diodes, with hold before repair.Run r36 was a trial in a clone whose change was not committed; its figures are those of the repair on
+timing repair, before the antenna diodes, with hold before repair. Run r36 was a trial in a clone whose change was not committed; its figures are those of the repair on
 legal placement, with ideal clocks.
+
+Run r37 ran ``make signoff`` from a clean checkout of commit ``381d164``, the layout of every mend since release 1.0
+(``runs/r37_repairs_layout.rst``). Its figures are read as r35's.

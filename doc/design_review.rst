@@ -307,7 +307,8 @@ top-level testbench, unless a script or report is named.
    * - FR-16
      - Hits held in the links through a stall longer than half the range load the newest time again after it has
        aged. New hits that follow them by 1.434 to 1.638 ms compare as slightly earlier than it, and each opens a
-       slot that closes at once, until that newest time ages (at most 60,000 core cycles).
+       slot that closes at once, until that newest time ages (at most 60,000 core cycles). The case follows from the
+       design's rules and has not been simulated.
      - medium
      - None in this release. The behaviour is stated (section 7.3). A jump threshold of ``WINDOW`` + ``LATE``
        behind the newest time would end it, but would also let every word later than the spread close all open

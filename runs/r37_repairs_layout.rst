@@ -96,3 +96,15 @@ runs out to the AND-OR gate of byte 6, link pair 6 and 7 (``_65284_`` and ``_652
 the engine input register at x = 2,460 um, so the late select crosses the strip twice. Moving the gates of the 256
 pair signals (eight bytes, four pairs, eight bits) next to the engine input register is the next change for the
 layout of this path; it was not tried.
+
+What was not run
+----------------
+
+The global route stage's repair session had been in the full reroute that follows the diodes for about two hours,
+in FastRoute's maze routing, when this record was last updated. The route stage, the ECO stage with its trims and
+shift-mode hold round, the final database, the views, the layout picture and the sign-off command have not run on
+commit ``381d164``. The sign-off checks that need no layout ran apart, each with its own output folder, on commit
+``712c936`` with the synthesis netlist of the same RTL: ``lock``, ``design``, ``size`` (61,518 cells), ``bench``,
+``coverage`` and ``mutants`` pass, ``gatesim`` passes 12 of its 13 items on the synthesis netlist and fails the
+item of the final netlist, which does not exist, and ``equiv``, ``rtl``, ``structure`` and ``crossings`` could not
+run for the same reason.

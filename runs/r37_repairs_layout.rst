@@ -100,8 +100,9 @@ layout of this path; it was not tried.
 What was not run
 ----------------
 
-The global route stage's repair session had been in the full reroute that follows the diodes for about two hours,
-in FastRoute's maze routing, when this record was last updated. The route stage, the ECO stage with its trims and
+The global route stage's repair session spent more than two and a half hours in the full reroute that follows the
+diodes, in FastRoute's maze routing, and the run was stopped there, as run r35 was. Why this reroute takes so long
+(10,117 diodes placed before a full reroute with 50 congestion iterations) has not been examined. The route stage, the ECO stage with its trims and
 shift-mode hold round, the final database, the views, the layout picture and the sign-off command have not run on
 commit ``381d164``. The sign-off checks that need no layout ran apart, each with its own output folder, on commit
 ``712c936`` with the synthesis netlist of the same RTL: ``lock``, ``design``, ``size`` (61,518 cells), ``bench``,

@@ -191,4 +191,4 @@ timing repair, before the antenna diodes, with hold before repair. Run r36 was a
 legal placement, with ideal clocks.
 
 Run r37 ran ``make signoff`` from a clean checkout of commit ``381d164``, the layout of every mend since release 1.0
-(``runs/r37_repairs_layout.rst``). Its figures are read as r35's.
+(``runs/r37_repairs_layout.rst``) and was stopped in the same repair session as r35. Its figures are read as r35's.

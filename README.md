@@ -66,14 +66,14 @@ mutants pass on commit `712c936`. Case FR-16, new hits that follow hits held thr
 range by 1.434 to 1.638 ms, is open and stated in the Block Specification, section 7.3. No ECO script or metal patch
 of an earlier layout is kept: the ECO stage is part of the flow and runs on each new routed block.
 
-Run r37 lays commit `381d164`, which carries all of these mends, out with `make signoff` from a clean checkout
+Run r37 laid commit `381d164`, which carries all of these mends, out with `make signoff` from a clean checkout
 (`runs/r37_repairs_layout.rst`). At its clock tree stage idle power reads 14.70%, within the limit, every region
 mean lies in its band, and clk_core skew reads 0.889 ns and clk_col 3.143 ns and 0.870 ns, before the trims. Its
 global route session read -4.964 ns of setup before repair and -0.899 ns after it, on the merger to engine hit
-paths, and placed 10,117 antenna diodes. The run was still in the global route stage's repair session, in the full
-reroute that follows the diodes, after more than two hours in it, when this README was last updated, so the route
-stage, the ECO stage, the final database and the sign-off command have not run on the repaired design. The figures
-of the table above are therefore still run r24's except where a row names another run or commit.
+paths, and placed 10,117 antenna diodes. The run was stopped in the global route stage's repair session, after more
+than two and a half hours in the full reroute that follows the diodes, as run r35 was, so the route stage, the ECO
+stage, the final database and the sign-off command have not run on the repaired design. The figures of the table
+above are therefore still run r24's except where a row names another run or commit.
 
 Known weaknesses of the bench, with the mutant survivors they leave, are listed in the Boerne-HPU Design Review,
 section 3 (`doc/design_review.rst`).

@@ -266,8 +266,10 @@ top-level testbench, unless a script or report is named.
      - After a stall longer than half the range, new hits overtook held hits in the merger and closed their
        clusters, and a hit one whole range later joined a held cluster.
      - medium
-     - The outcome is stated (section 7.4, Interface Specification section 4).
-     - none
+     - Every hit carries its age from the cycle in which the block takes it, and a hit held until it is stale
+       leaves as a cluster of its own (section 7.4). The order of held and new hits after such a stall is not
+       restored, and this is stated (Interface Specification section 4).
+     - backpressure
    * - FR-10
      - ``FLUSH`` = 1 with hits of one cluster 70 core cycles apart split the cluster.
      - medium
@@ -305,15 +307,15 @@ top-level testbench, unless a script or report is named.
        (section 7.4).
      - backpressure
    * - FR-16
-     - Hits held in the links through a stall longer than half the range load the newest time again after it has
-       aged. New hits that follow them by 1.434 to 1.638 ms compare as slightly earlier than it, and each opens a
-       slot that closes at once, until that newest time ages (at most 60,000 core cycles). The case follows from the
-       design's rules and has not been simulated.
+     - Hits held in the links through a stall longer than half the range loaded the newest time again after it
+       had aged, and the slots they opened aged from their opening. New hits that followed by 1.434 to 1.638 ms
+       compared as slightly earlier than that newest time and each opened a slot that closed at once, and a hit
+       one whole range after a held hit joined its cluster.
      - medium
-     - None in this release. The behaviour is stated (section 7.3). A jump threshold of ``WINDOW`` + ``LATE``
-       behind the newest time would end it, but would also let every word later than the spread close all open
-       slots.
-     - none
+     - Every hit carries its age in epoch ticks from the cycle in which the block takes it, through the FIFO, the
+       pipe, the merger buffer and the engine. A slot and the newest time take the age of their hit. A stale hit
+       never loads the newest time and joins no slot, and the slot it opens closes at once (sections 7.3 and 7.4).
+     - backpressure
 
 2 Not Judged
 ============

@@ -363,27 +363,21 @@ is written to address s x ``SEGMENT`` + count while the count is below ``SEGMENT
 The engine keeps the newest merged time in a register with a valid bit. A hit loads it, at the latest in the cycle
 in which the hit enters the match stage, in the following cases:
 
-* the register is not valid and the hit has just entered the entry register,
+* the register is not valid,
 * the hit is later than the newest time,
 * the hit lies 2^17 to 2^19 LSBs behind the newest time ((newest - hit) mod 2^20 in 2^17 to 2^19).
 
-A hit that far behind lies beyond the largest ``WINDOW`` + ``LATE`` (131,070 LSBs), so in legal traffic it can only
-follow a jump of more than half the range, as when hits held in the block by a long record-port stall are followed
-by new hits. It is taken as a time jump, which also sets every open slot closing (section 7.4).
+A stale hit (section 7.4) never loads it. A hit 2^17 to 2^19 LSBs behind lies beyond the largest ``WINDOW`` +
+``LATE`` (131,070 LSBs), so in legal traffic it can only follow a jump of more than half the range. It is taken as a
+time jump, which also sets every open slot closing (section 7.4). A stale hit is no time jump.
 
-The valid bit is cleared when no slot is taken and no hit is in the engine, and when the newest time ages, at the
-eighth tick of the age epoch (section 7.4) after its last load. An aged newest time is not loaded again from a
-hit that was already held in the entry register, because that hit is older still, and the next hit to enter the
-register loads it. A stale newest time therefore does not close new slots at once after a pause or a stall longer
-than half the range.
+The newest time keeps the age of the hit that loaded it. The valid bit is cleared when no slot is taken and no hit
+is in the engine, and when that hit becomes stale, at the eighth tick of the age epoch after the block took it. A
+newest time therefore never outlives half the range, and a stale newest time does not close new slots at once after
+a pause or a stall, however long it lasts.
 
 The jump hit is matched before the closing flags change. When 2 x ``WINDOW`` + ``LATE`` reaches 2^17, it can
 therefore join a slot within ``WINDOW`` of it, which its jump then sets closing.
-
-A jump is recognized only when the new hits lie less than 2^20 - 2^17 LSBs (1.434 ms) past the newest time. Hits
-held in the links through a stall longer than half the range load the newest time again once the stall ends. New
-hits that follow them by 1.434 to 1.638 ms compare as slightly earlier than that newest time, and their slots close
-at once until it ages, at most 60,000 core cycles later.
 
 7.4 Close Conditions
 --------------------
@@ -391,7 +385,8 @@ at once until it ages, at most 60,000 core cycles later.
 An open slot starts closing when one of the following first holds:
 
 * the newest time is valid and earliest + ``WINDOW`` + ``LATE`` is earlier than the newest time,
-* the eighth tick of the age epoch since the slot opened,
+* the eighth tick of the age epoch since the block took the hit that opened the slot,
+* at once, when a stale hit opened the slot,
 * a time jump (section 7.3),
 * the FLUSH idle count reaches or passes ``FLUSH``,
 * a flush command is written (``CTRL.FLUSH_CMD``).
@@ -407,10 +402,14 @@ held, a slot that waits behind a full output FIFO for longer than half the time 
 its close condition would no longer hold after the wrap.
 
 The age epoch ticks every 7,500 core cycles (100 us). Its counter runs on the engine clock, which runs whenever a
-slot is taken or a hit is in the engine, and nothing else stops it. Each slot counts the ticks since it opened, and
-the newest time those since its last load. A slot is set closing by age 52,500 to 60,000 core cycles after it
-opened, whether or not hits arrive and whatever holds the block. The bounds are derived below at the 75 MHz core
-clock.
+hit is anywhere in the block or a slot is taken, and nothing else stops it. Every hit carries its age, the ticks
+since the block took it (the cycle in which its word became readable at the core side of its link FIFO), through
+the FIFO, the pipe, the merger buffer and the engine registers. A hit becomes stale at its eighth tick, 52,500 to
+60,000 core cycles after it was taken. A stale hit joins no slot, never loads the newest time and is no time jump.
+It takes a free slot, or waits for one as any hit does (section 7.5), and that slot is set closing at once, so the
+hit leaves as a cluster of its own. A slot takes the age of the hit that opens it, so it is set closing by age 52,500
+to 60,000 core cycles after that hit was taken, whether or not hits arrive and whatever holds the block. The bounds
+are derived below at the 75 MHz core clock.
 
 ==========================================================  ===========  ==========
 Quantity                                                    Core cycles  Time LSBs
@@ -424,13 +423,11 @@ Left for the delay from a hit's time stamp to the engine    1,440        12,288
 
 The earliest close by age comes after the largest ``WINDOW`` + ``LATE``, so no slot is aged out while a hit that
 belongs to it can still arrive. A wait inside the block shorter than 52,500 cycles less ``WINDOW`` + ``LATE``
-(0.7 ms at most) therefore splits no cluster. A slot whose hits reached the engine within 19.2 us of their time
-stamps closes before any arriving hit lies half a range past its earliest time. A slot opened by a hit that waited
-longer is closed by the time jump of the first later hit or by its age.
+(0.7 ms at most) therefore splits no cluster. A slot whose hits were taken within 19.2 us of their time stamps
+closes before any hit lies half a range past its earliest time, however long its hits waited inside the block.
 
-After a longer wait, a cluster whose hits straddle its end can split, because its slot ages out first. After a wait
-longer than half the range, the held hits and the new ones no longer compare in a consistent order, and a new hit
-one whole range (1.638 ms) after a held cluster can join it.
+After a longer wait, a cluster whose hits straddle its end can split, because its slot ages out first, and hits that
+waited until they became stale leave as clusters of one hit each.
 
 The FLUSH idle count counts core cycles in which no hit is anywhere in the block. This means every link FIFO is empty
 as seen by its read side, every pipe and transport register is empty, every merger buffer is empty and the engine

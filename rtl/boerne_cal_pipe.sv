@@ -13,6 +13,7 @@ module boerne_cal_pipe
     input  logic                  rst_n,
 
     input  logic [WORD_WIDTH-1:0] head_word,
+    input  age_t                  head_age,
     input  logic                  empty,
     output logic                  pop,
 
@@ -21,9 +22,11 @@ module boerne_cal_pipe
     input  logic [COEF_WIDTH-1:0] coef_word,
 
     input  logic [TOT_WIDTH-1:0]  tot_threshold,
+    input  logic                  age_tick,
 
     output logic                  hit_valid,
     output logic [HIT_WIDTH-1:0]  hit,
+    output age_t                  hit_age,
     input  logic                  credit_return,
 
     output logic                  busy,
@@ -97,6 +100,8 @@ module boerne_cal_pipe
     logic       stage2_valid;
     link_word_t stage1_word;
     link_word_t stage2_word;
+    age_t       stage1_age;
+    age_t       stage2_age;
 
     // The head word is judged ahead of stage 2 as well, so that the catch-up
     // flag can tell a word that will be dropped from a hit
@@ -117,6 +122,8 @@ module boerne_cal_pipe
     always_ff @(posedge clk) begin
         stage1_word <= head;
         stage2_word <= stage1_word;
+        stage1_age  <= age_step(head_age, age_tick);
+        stage2_age  <= age_step(stage1_age, age_tick);
     end
 
     // ------------------------------------------------------------------------
@@ -174,6 +181,7 @@ module boerne_cal_pipe
     logic [17:0]              output_tot_product;
     logic [15:0]              output_offset_product;
     logic                     output_below_offset;
+    age_t                     output_age;
     logic [17:0]              product;
     hit_t                     transport;
 
@@ -193,9 +201,11 @@ module boerne_cal_pipe
             output_tot_product    <= tot_product;
             output_offset_product <= offset_product;
             output_below_offset   <= below_offset;
+            output_age            <= age_step(stage2_age, age_tick);
         end
         if (output_valid) begin
-            hit <= transport;
+            hit     <= transport;
+            hit_age <= age_step(output_age, age_tick);
         end
     end
 

@@ -16,6 +16,7 @@ module boerne_cluster_engine
     // merger
     input  logic        in_valid,
     input  logic [63:0] in_hit,
+    input  age_t        in_age,
     output logic        in_ready,
 
     // registers
@@ -25,6 +26,8 @@ module boerne_cluster_engine
     input  logic        members_enable,
     input  logic        flush_cmd,
     input  logic        block_idle,
+    input  logic        age_tick,
+    output logic        epoch_last,
     output logic [5:0]  open_slots,
     output logic        hit_in,
     output logic        cluster_out,
@@ -93,13 +96,16 @@ module boerne_cluster_engine
     // stage. The skid register lets in_ready come straight from a flop.
     logic        skid_valid;
     hit_t        skid_hit;
+    age_t        skid_age;
     logic        accept;
     logic        entry_valid;
-    logic        entry_new;
     hit_t        entry;
+    age_t        entry_age;
     logic        entry_load;
     logic        hit_valid;
     hit_t        hit;
+    age_t        hit_age;
+    age_t        hit_age_next;
     logic        hit_waited;
     logic        hit_load;
     logic        hit_leaves;
@@ -114,7 +120,6 @@ module boerne_cluster_engine
         if (!rst_n) begin
             skid_valid  <= 1'b0;
             entry_valid <= 1'b0;
-            entry_new   <= 1'b0;
             hit_valid   <= 1'b0;
             hit_waited  <= 1'b0;
         end else begin
@@ -127,7 +132,6 @@ module boerne_cluster_engine
             if (entry_load) begin
                 entry_valid <= skid_valid | accept;
             end
-            entry_new <= entry_load & (skid_valid | accept);
 
             if (hit_load) begin
                 hit_valid  <= entry_valid;
@@ -146,6 +150,7 @@ module boerne_cluster_engine
     // adders out of the slot tests. The window and the close distance are
     // held as 20-bit addends.
     hit_t        arriving;
+    age_t        arriving_age;
     logic [19:0] window_up;
     logic [19:0] window_down;
     logic [19:0] window_close;
@@ -164,7 +169,9 @@ module boerne_cluster_engine
     logic [5:0]  hit_row_low;
     logic [5:0]  hit_row_high;
 
-    assign arriving = skid_valid ? skid_hit : hit_t'(in_hit);
+    assign arriving     = skid_valid ? skid_hit : hit_t'(in_hit);
+    assign arriving_age = skid_valid ? skid_age : in_age;
+    assign hit_age_next = age_step(hit_age, age_tick);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -205,6 +212,21 @@ module boerne_cluster_engine
     always_ff @(posedge clk) begin
         if (accept) begin
             skid_hit <= hit_t'(in_hit);
+            skid_age <= age_step(in_age, age_tick);
+        end else begin
+            skid_age <= age_step(skid_age, age_tick);
+        end
+
+        if (entry_load) begin
+            entry_age <= age_step(arriving_age, age_tick);
+        end else begin
+            entry_age <= age_step(entry_age, age_tick);
+        end
+
+        if (hit_load) begin
+            hit_age <= age_step(entry_age, age_tick);
+        end else begin
+            hit_age <= hit_age_next;
         end
 
         if (entry_load) begin
@@ -266,7 +288,6 @@ module boerne_cluster_engine
     logic [19:0]             newest_limit;
     logic                    newest_valid;
     logic                    newest_jump;
-    logic                    age_tick;
     logic                    close_all;
 
     // tests of the entry hit against the hit in the match stage
@@ -325,6 +346,7 @@ module boerne_cluster_engine
             .join_hit              (join_hit[s]),
             .allocate_keys         (first_free[s]),
             .allocate              (allocate[s]),
+            .allocate_age          (hit_age_next),
             .accumulate            (accumulate_onehot[s]),
             .energy_next           (energy_next),
             .size_next             (size_next),
@@ -389,8 +411,9 @@ module boerne_cluster_engine
         end
     end
 
-    // hit_valid enters last, because it is known early
-    assign match_enable = ~hit_waited;
+    // hit_valid enters last, because it is known early. A stale hit joins
+    // nothing, because its time cannot be ordered against the slots' times.
+    assign match_enable = ~hit_waited & (hit_age != AGE_STALE);
     assign any_match    = |group_match;
     assign join_hit     = slot_match & ~match_below & {SLOTS{hit_valid}};
 
@@ -515,20 +538,22 @@ module boerne_cluster_engine
     // than half the range. It is loaded as the newest time, and every open
     // slot is set closing, because all of them are stale.
     //
-    // A newest time that ages out is not taken again from a hit that has
-    // sat in the entry register since, because that hit is older still.
+    // The newest time keeps the age of the hit that set it, and a stale hit
+    // neither sets it nor counts as a jump.
     logic [19:0] newest_gap;
     logic        newest_behind;
     logic        newest_load;
-    logic [2:0]  newest_age;
-    logic        newest_expire;
+    logic        entry_stale;
+    age_t        newest_age;
+    age_t        newest_age_next;
     logic        engine_holds;
 
-    assign newest_gap    = newest - entry.time_stamp;
-    assign newest_behind = (~newest_gap[19] & (newest_gap[18] | newest_gap[17])) | (newest_gap == 20'h80000);
-    assign newest_load   = entry_valid & (newest_valid ? (|newest_gap[19:17]) : entry_new);
-    assign newest_expire = age_tick & (newest_age == 3'd7);
-    assign engine_holds  = entry_valid | hit_valid | (|(slot_open & ~release_slot));
+    assign entry_stale     = (entry_age == AGE_STALE);
+    assign newest_gap      = newest - entry.time_stamp;
+    assign newest_behind   = (~newest_gap[19] & (newest_gap[18] | newest_gap[17])) | (newest_gap == 20'h80000);
+    assign newest_load     = entry_valid & ~entry_stale & (~newest_valid | (|newest_gap[19:17]));
+    assign newest_age_next = newest_load ? age_step(entry_age, age_tick) : age_step(newest_age, age_tick);
+    assign engine_holds    = entry_valid | hit_valid | (|(slot_open & ~release_slot));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -544,14 +569,9 @@ module boerne_cluster_engine
             end else begin
                 newest_limit <= newest + window_close;
             end
-            newest_valid <= engine_holds & (newest_load | (newest_valid & ~newest_expire));
-            newest_jump  <= entry_valid & newest_valid & newest_behind;
-
-            if (newest_load) begin
-                newest_age <= '0;
-            end else if (age_tick && newest_age != 3'd7) begin
-                newest_age <= newest_age + 3'd1;
-            end
+            newest_valid <= engine_holds & (newest_load | newest_valid) & (newest_age_next != AGE_STALE);
+            newest_jump  <= entry_valid & ~entry_stale & newest_valid & newest_behind;
+            newest_age   <= newest_age_next;
         end
     end
 
@@ -559,11 +579,13 @@ module boerne_cluster_engine
     // Age epoch
     // ------------------------------------------------------------------------
 
-    // A tick every 7,500 cycles (100 us). An open slot is set closing, and the
-    // newest time stops being valid, at the eighth tick after it was opened
-    // or loaded, 52,500 to 60,000 cycles later and so inside half the time
-    // range. The count runs whatever holds the block, on the engine clock,
-    // which runs whenever a slot is open or a hit is in the engine.
+    // A tick every 7,500 cycles (100 us). Hits are aged in ticks from the
+    // cycle the block takes them. A slot is set closing, and the newest time
+    // stops being valid, at the eighth tick after the block took the hit that
+    // opened or set it, 52,500 to 60,000 cycles later and so inside half the
+    // time range. The count runs on the engine clock, which runs whenever a
+    // hit is anywhere in the block or a slot is open, and the tick itself is
+    // registered in the region wake logic.
     localparam logic [12:0] EPOCH_LAST = 13'd7499;
 
     logic [12:0] epoch_count;
@@ -571,12 +593,12 @@ module boerne_cluster_engine
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             epoch_count <= '0;
-            age_tick    <= 1'b0;
         end else begin
-            epoch_count <= (epoch_count == EPOCH_LAST) ? '0 : epoch_count + 13'd1;
-            age_tick    <= (epoch_count == EPOCH_LAST);
+            epoch_count <= epoch_last ? '0 : epoch_count + 13'd1;
         end
     end
+
+    assign epoch_last = (epoch_count == EPOCH_LAST);
 
     // ------------------------------------------------------------------------
     // Flush idle count

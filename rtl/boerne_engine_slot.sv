@@ -37,6 +37,7 @@ module boerne_engine_slot
     input  logic        join_hit,
     input  logic        allocate_keys,
     input  logic        allocate,
+    input  age_t        allocate_age,
 
     // accumulate stage
     input  logic        accumulate,
@@ -117,6 +118,8 @@ module boerne_engine_slot
         .time_earlier   (own_time_earlier)
     );
 
+    age_t age;
+    logic stale;
     logic column_low_ok;
     logic column_high_ok;
     logic row_low_ok;
@@ -144,7 +147,7 @@ module boerne_engine_slot
         hit_earlier <= load_seed ? prior_time_earlier : own_time_earlier;
     end
 
-    assign match = match_enable & open & ~closing
+    assign match = match_enable & open & ~closing & ~stale
                  & column_low_ok & column_high_ok & row_low_ok & row_high_ok & time_ok;
 
     // ------------------------------------------------------------------------
@@ -206,12 +209,13 @@ module boerne_engine_slot
     // ------------------------------------------------------------------------
 
     logic        time_expired;
-    logic [2:0]  age;
     logic        close_now;
 
-    // earliest + WINDOW + LATE is earlier than the newest time
+    // earliest + WINDOW + LATE is earlier than the newest time. A slot opened
+    // by a stale hit closes at once.
     assign time_expired = newest_valid & time_earlier(earliest, newest_limit);
-    assign close_now    = open & (time_expired | close_all | (age_tick & (age == 3'd7)));
+    assign stale        = (age == AGE_STALE);
+    assign close_now    = open & (time_expired | close_all | stale | (age_tick & (age == AGE_STALE - age_t'(1))));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -226,11 +230,11 @@ module boerne_engine_slot
                 open <= 1'b0;
             end
 
-            // epoch ticks since the slot opened
+            // epoch ticks since the block took the slot's first hit
             if (allocate) begin
-                age <= '0;
-            end else if (age_tick && age != 3'd7) begin
-                age <= age + 3'd1;
+                age <= allocate_age;
+            end else begin
+                age <= age_step(age, age_tick);
             end
 
             if (release_slot) begin

@@ -60,6 +60,7 @@ module boerne_hpu
     logic                             block_idle;
 
     logic [LINKS-1:0][WORD_WIDTH-1:0] head_word;
+    age_t [LINKS-1:0]                 head_age;
     logic [LINKS-1:0]                 fifo_empty;
     logic [LINKS-1:0]                 fifo_nonempty;
     logic [LINKS-1:0]                 fifo_arriving;
@@ -70,6 +71,7 @@ module boerne_hpu
     logic [LINKS-1:0][COEF_WIDTH-1:0] coef_word;
     logic [LINKS-1:0]                 hit_valid;
     logic [LINKS-1:0][HIT_WIDTH-1:0]  hit;
+    age_t [LINKS-1:0]                 hit_age;
     logic [LINKS-1:0]                 credit_return;
     logic [LINKS-1:0]                 pipe_busy;
     logic [LINKS-1:0]                 in_flight;
@@ -79,6 +81,9 @@ module boerne_hpu
 
     logic                             engine_valid;
     logic [HIT_WIDTH-1:0]             engine_hit;
+    age_t                             engine_age;
+    logic                             age_tick;
+    logic                             epoch_last;
     logic                             engine_ready;
     logic                             merger_nonempty;
     logic                             engine_busy;
@@ -226,16 +231,19 @@ module boerne_hpu
             .clk_col        (clk_col),
             .rst_col_n      (col_reset_n),
             .clk_core       (clk_core),
+            .clk_region     (link_clk[k]),
             .rst_core_n     (core_reset_n),
             .test_mode      (test_mode),
             .link_data      (link_data[LINK_WIDTH*k +: LINK_WIDTH]),
             .link_valid     (link_valid[k]),
             .link_stall     (link_stall[k]),
             .head_word      (head_word[k]),
+            .head_age       (head_age[k]),
             .empty          (fifo_empty[k]),
             .nonempty       (fifo_nonempty[k]),
             .arriving       (fifo_arriving[k]),
             .pop            (pop[k]),
+            .age_tick       (age_tick),
             .pipe_busy      (in_flight[k]),
             .head_keep      (head_keep[k]),
             .catchup_cycles (catchup_cycles),
@@ -249,14 +257,17 @@ module boerne_hpu
             .clk_always     (clk_core),
             .rst_n          (core_reset_n),
             .head_word      (head_word[k]),
+            .head_age       (head_age[k]),
             .empty          (fifo_empty[k]),
             .pop            (pop[k]),
             .coef_read      (coef_read[k]),
             .coef_address   (coef_address[k]),
             .coef_word      (coef_word[k]),
             .tot_threshold  (tot_threshold),
+            .age_tick       (age_tick),
             .hit_valid      (hit_valid[k]),
             .hit            (hit[k]),
+            .hit_age        (hit_age[k]),
             .credit_return  (credit_return[k]),
             .busy           (pipe_busy[k]),
             .in_flight      (in_flight[k]),
@@ -289,10 +300,13 @@ module boerne_hpu
         .rst_n          (core_reset_n),
         .link_hit_valid (hit_valid),
         .link_hit       (hit),
+        .link_hit_age   (hit_age),
+        .age_tick       (age_tick),
         .credit_return  (credit_return),
         .catch_up       (catch_up),
         .in_valid       (engine_valid),
         .in_hit         (engine_hit),
+        .in_age         (engine_age),
         .in_ready       (engine_ready),
         .nonempty       (merger_nonempty)
     );
@@ -306,6 +320,7 @@ module boerne_hpu
         .rst_n          (core_reset_n),
         .in_valid       (engine_valid),
         .in_hit         (engine_hit),
+        .in_age         (engine_age),
         .in_ready       (engine_ready),
         .window         (window),
         .late           (late),
@@ -313,6 +328,8 @@ module boerne_hpu
         .members_enable (members_enable),
         .flush_cmd      (flush_command),
         .block_idle     (block_idle),
+        .age_tick       (age_tick),
+        .epoch_last     (epoch_last),
         .open_slots     (open_slots),
         .hit_in         (hit_in),
         .cluster_out    (cluster_out),
@@ -469,9 +486,11 @@ module boerne_hpu
         .member_pending  (member_pending),
         .walk_pending    (walk_pending),
         .engine_force_on (engine_force_on),
+        .epoch_last      (epoch_last),
         .link_enable     (link_enable),
         .engine_enable   (engine_enable),
-        .block_idle      (block_idle)
+        .block_idle      (block_idle),
+        .age_tick        (age_tick)
     );
 
     // ------------------------------------------------------------------------

@@ -9,6 +9,7 @@ module boerne_link_ingress
     input  logic                  clk_col,
     input  logic                  rst_col_n,
     input  logic                  clk_core,
+    input  logic                  clk_region,
     input  logic                  rst_core_n,
     input  logic                  test_mode,
 
@@ -17,11 +18,13 @@ module boerne_link_ingress
     output logic                  link_stall,
 
     output logic [WORD_WIDTH-1:0] head_word,
+    output age_t                  head_age,
     output logic                  empty,
     output logic                  nonempty,
     output logic                  arriving,
     input  logic                  pop,
 
+    input  logic                  age_tick,
     input  logic                  pipe_busy,
     input  logic                  head_keep,
     input  logic [7:0]            catchup_cycles,
@@ -288,6 +291,54 @@ module boerne_link_ingress
     end
 
     assign nonempty = ~empty;
+
+    // ------------------------------------------------------------------------
+    // Head age
+    // ------------------------------------------------------------------------
+    // At each epoch tick the readable end of the FIFO is noted, and a mark
+    // holds while words taken before that tick are still unread. The marks
+    // run from one to eight ticks back, so the head's age is the number of
+    // marks held. They are on the region clock, which runs while the FIFO
+    // holds a word, and they are all clear once it is empty.
+    localparam int MARKS = 8;
+
+    logic [MARKS-1:0][4:0] mark_pointer;
+    logic [MARKS-1:0]      mark_held;
+
+    always_ff @(posedge clk_region) begin
+        if (age_tick) begin
+            mark_pointer <= {mark_pointer[MARKS-2:0], write_view};
+        end
+    end
+
+    always_ff @(posedge clk_region or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            mark_held <= '0;
+        end else if (!core_ready) begin
+            mark_held <= '0;
+        end else begin
+            for (int m = 0; m < MARKS; m++) begin
+                if (age_tick) begin
+                    if (m == 0) begin
+                        mark_held[m] <= (read_pointer_next != write_view);
+                    end else begin
+                        mark_held[m] <= mark_held[m-1] & (read_pointer_next != mark_pointer[m-1]);
+                    end
+                end else begin
+                    mark_held[m] <= mark_held[m] & (read_pointer_next != mark_pointer[m]);
+                end
+            end
+        end
+    end
+
+    always_comb begin
+        head_age = '0;
+        for (int m = 0; m < MARKS; m++) begin
+            if (mark_held[m]) begin
+                head_age = age_t'(m + 1);
+            end
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Early wake

@@ -12,11 +12,14 @@ module boerne_merger
 
     input  logic [LINKS-1:0]                link_hit_valid,
     input  logic [LINKS-1:0][HIT_WIDTH-1:0] link_hit,
+    input  age_t [LINKS-1:0]                link_hit_age,
+    input  logic                            age_tick,
     output logic [LINKS-1:0]                credit_return,
     input  logic [LINKS-1:0]                catch_up,
 
     output logic                            in_valid,
     output logic [HIT_WIDTH-1:0]            in_hit,
+    output age_t                            in_age,
     input  logic                            in_ready,
 
     output logic                            nonempty
@@ -27,7 +30,11 @@ module boerne_merger
     // ------------------------------------------------------------------------
     logic [LINKS-1:0]                 present;
     logic [LINKS-1:0]                 dequeue;
-    logic [LINKS-1:0][HIT_WIDTH-1:0]  head;
+    // The head words are kept, so that the mapper cannot fold the select
+    // into the buffers' read multiplexers. The select then meets them only in
+    // the pair gates, which the flow places beside the output register.
+    (* keep *) logic [LINKS-1:0][HIT_WIDTH-1:0] head;
+    age_t [LINKS-1:0]                 head_age;
     logic [LINKS-1:0][TIME_WIDTH-1:0] head_time;
     logic [LINKS-1:0][TIME_WIDTH-1:0] head_time_inverse;
 
@@ -37,9 +44,12 @@ module boerne_merger
             .rst_n             (rst_n),
             .write             (link_hit_valid[k]),
             .write_hit         (link_hit[k]),
+            .write_age         (link_hit_age[k]),
+            .age_tick          (age_tick),
             .dequeue           (dequeue[k]),
             .present           (present[k]),
             .head_hit          (head[k]),
+            .head_age          (head_age[k]),
             .head_time         (head_time[k]),
             .head_time_inverse (head_time_inverse[k])
         );
@@ -198,9 +208,21 @@ module boerne_merger
         end
     end
 
+    age_t selected_age;
+
+    always_comb begin
+        selected_age = '0;
+        for (int k = 0; k < LINKS; k++) begin
+            selected_age = selected_age | (head_age[k] & {AGE_WIDTH{select[k]}});
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (load) begin
             in_hit <= selected_hit;
+            in_age <= age_step(selected_age, age_tick);
+        end else begin
+            in_age <= age_step(in_age, age_tick);
         end
     end
 

@@ -11,10 +11,13 @@ module boerne_merger_buffer
 
     input  logic                  write,
     input  logic [HIT_WIDTH-1:0]  write_hit,
+    input  age_t                  write_age,
+    input  logic                  age_tick,
 
     input  logic                  dequeue,
     output logic                  present,
     output logic [HIT_WIDTH-1:0]  head_hit,
+    output age_t                  head_age,
     output logic [TIME_WIDTH-1:0] head_time,
     output logic [TIME_WIDTH-1:0] head_time_inverse
 );
@@ -26,6 +29,7 @@ module boerne_merger_buffer
     // Storage
     // ------------------------------------------------------------------------
     logic [HIT_WIDTH-1:0] entry [DEPTH];
+    age_t                 entry_age [DEPTH];
     logic [2:0]           write_index;
     logic [2:0]           read_index;
     logic [2:0]           second_index;
@@ -34,7 +38,10 @@ module boerne_merger_buffer
     always_ff @(posedge clk) begin
         for (int i = 0; i < DEPTH; i++) begin
             if (write && write_index == 3'(i)) begin
-                entry[i] <= write_hit;
+                entry[i]     <= write_hit;
+                entry_age[i] <= age_step(write_age, age_tick);
+            end else begin
+                entry_age[i] <= age_step(entry_age[i], age_tick);
             end
         end
     end
@@ -85,6 +92,8 @@ module boerne_merger_buffer
         assign byte_index         = {read_copy[2][b], read_copy[1][b], read_copy[0][b]};
         assign head_hit[8*b +: 8] = entry[byte_index][8*b +: 8];
     end
+
+    assign head_age = entry_age[read_index];
 
     assign following_present = (count >= 3'd2) | write;
     assign following_time    = (count >= 3'd2) ? entry[second_index][HIT_TIME_LSB +: TIME_WIDTH]

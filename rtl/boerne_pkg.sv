@@ -17,6 +17,7 @@ package boerne_pkg;
     localparam int TOT_WIDTH    = 10;
     localparam int COEF_WIDTH   = 32;
     localparam int COEF_ADDR    = 9;
+    localparam int AGE_WIDTH    = 4;
 
     // ------------------------------------------------------------------------
     // Link word (reserved bits 47:42 are not stored)
@@ -83,6 +84,20 @@ package boerne_pkg;
         time_t d;
         d = b - a;
         return (d != '0) && !d[TIME_WIDTH-1];
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Hit age
+    // ------------------------------------------------------------------------
+
+    // Epoch ticks since the block took the hit, held at 8, which marks a hit
+    // too old to be ordered against new ones
+    typedef logic [AGE_WIDTH-1:0] age_t;
+
+    localparam age_t AGE_STALE = age_t'(8);
+
+    function automatic age_t age_step(age_t age, logic tick);
+        return (tick && age != AGE_STALE) ? age + age_t'(1) : age;
     endfunction
 
     // ------------------------------------------------------------------------

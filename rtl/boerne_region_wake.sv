@@ -18,10 +18,12 @@ module boerne_region_wake (
     input  logic       member_pending,
     input  logic       walk_pending,
     input  logic       engine_force_on,
+    input  logic       epoch_last,
 
     output logic [7:0] link_enable,
     output logic       engine_enable,
-    output logic       block_idle
+    output logic       block_idle,
+    output logic       age_tick
 );
 
     localparam logic [2:0] LINK_IDLE   = 3'd4;
@@ -73,6 +75,21 @@ module boerne_region_wake (
         .term  (engine_term),
         .hold  (engine_enable)
     );
+
+    // ------------------------------------------------------------------------
+    // Age tick
+    // ------------------------------------------------------------------------
+    // The epoch count runs on the engine clock, and its tick is registered
+    // here on the free clock, gated by the engine enable. The pulse then lasts
+    // exactly one cycle, even when the engine gate closes right after the
+    // count wraps, because the link regions read it on their own clocks.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            age_tick <= 1'b0;
+        end else begin
+            age_tick <= engine_enable & epoch_last;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Block idle

@@ -1,6 +1,6 @@
 # ============================================================================
 # global_route_repair.tcl
-# Global route again after the antenna diodes, and electrical repair
+# Electrical and setup repair after the antenna diodes
 # ============================================================================
 
 source flow/lib.tcl
@@ -15,16 +15,15 @@ source flow/route_repair.tcl
 route_layers
 set_placement_padding -masters ${cell_prefix}__conb_1 -left 1 -right 1
 
-# Antenna repair's own rerouting leaves nets without global routes in this
-# version of the tool. Runs r18 and r22 found none in the session after it
-# (EST-0005). Run r23's first two antenna sessions found 1,000 or more pins
-# without a route (EST-0026, once with jumpers allowed and once with diodes
-# only); the estimate then left their parasitics invalid, and electrical
-# repair and a full route both refused to start (EST-0104). The block is
-# therefore routed again in full, diodes and all, in this fresh session and
-# before any estimate.
-global_route -congestion_report_file $build/reports/10_congestion_reroute.rpt \
-    -congestion_iterations 50 -allow_congestion
+# The routes that antenna repair left are kept. In run r23's sessions its
+# own rerouting left pins without a route (EST-0026), so this session once
+# routed the block again in full. On the databases of runs r35 and r37 that
+# full route with its congestion rounds had not ended after two and a half
+# hours, while a fresh session on r37's antenna database estimated every net
+# from the saved routes without a warning. An empty incremental round loads
+# the saved routes into the router, so that the later rounds can update them.
+global_route -start_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_reroute.rpt
 
 # Diodes load their nets: on run r09's global routes, up to eight diodes on
 # one net took its slew to 2.13 ns against 1.5 ns. Slew and capacitance are
@@ -35,11 +34,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_antennas.rpt
 
-# The full route undoes part of the setup repair that the first session made
-# on the old routes: on run r23 it left setup at -3.711 ns at ss_100C_1v60,
-# on a net of the engine's entry time that the route took round the engine
-# (0.925 pF into an o21ai_0), with eleven more endpoints to -0.725 ns. Setup
-# is repaired once more on the new routes.
+# Diodes and the electrical repair after them move and load nets that the
+# first session's setup repair had met, so setup is repaired once more.
 estimate_parasitics -global_routing
 set setup_before [worst_slack -max]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -47,7 +43,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/10_congestion_repair.rpt
 estimate_parasitics -global_routing
-puts [format "global route: setup wns %.3f ns after the full route, %.3f ns after its repair" \
+puts [format "global route: setup wns %.3f ns after the diodes, %.3f ns after its repair" \
     $setup_before [worst_slack -max]]
 set antennas_after [check_antennas -report_file $build/reports/10_antennas_after.rpt]
 puts "antennas: $antennas_after nets on the new routes"

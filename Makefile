@@ -164,7 +164,7 @@ ROUTE_LIBS := $(foreach macro,$(MACROS),$(BUILD)/lib/$(macro)_typical.lib)
 
 $(eval $(call stamp,global_route_timing,$(BUILD)/9_cts.odb flow/global_route.tcl flow/route_layers.tcl flow/route_repair.tcl \
     $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
-$(eval $(call stamp,global_route,$(BUILD)/10_1_timing.odb flow/global_route_antennas.tcl flow/global_route_repair.tcl flow/global_route_shift.tcl \
+$(eval $(call stamp,global_route,$(BUILD)/10_1_timing.odb flow/global_route_antennas.tcl flow/global_route_shift.tcl \
     flow/global_route_hold.tcl flow/route_layers.tcl flow/route_repair.tcl $(LIBRARY) $(SDC) $(ROUTE_LIBS)))
 $(eval $(call stamp,route,$(BUILD)/10_global_route.odb flow/route.tcl flow/route_antennas.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,eco,$(BUILD)/10_route.odb flow/extract.tcl flow/eco.tcl flow/eco_slack.tcl flow/eco_check.tcl \
@@ -178,15 +178,14 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,view_$(corner),$(BUILD)/6_f
     $(filter %_$(corner).spef,$(FINAL)) $(filter %_$(corner).lib,$(MACRO_LIBS) $(ROUTE_LIBS)) \
     $(BUILD)/$(DESIGN)_func.sdc flow/views.tcl $(LIBRARY))))
 
-# Global route with electrical and setup repair, then antenna diodes, a full
-# route with electrical repair after them, and the two hold repairs, each in
-# a session of its own.
+# Global route with electrical and setup repair, then antenna diodes with
+# electrical and setup repair after them, and the two hold repairs, each in a
+# session of its own.
 $(BUILD)/10_1_timing.odb: $(BUILD)/stamps/global_route_timing
 	$(call run,global_route,$(OPENROAD) flow/global_route.tcl)
 
 $(BUILD)/10_global_route.odb: $(BUILD)/stamps/global_route
 	$(call run,global_route_antennas,$(OPENROAD) flow/global_route_antennas.tcl)
-	$(call run,global_route_repair,$(OPENROAD) flow/global_route_repair.tcl)
 	$(call run,global_route_shift,$(OPENROAD) flow/global_route_shift.tcl)
 	$(call run,global_route_hold,$(OPENROAD) flow/global_route_hold.tcl)
 

@@ -2064,26 +2064,42 @@ def link_pairs(case, cycle, count, tots=False):
     return cycle
 
 
+def block_sites(link):
+    """Four 2x2 blocks of one link, apart from each other and from the boundary pairs."""
+    return [[(8 * link + column + dc, row + dr) for dr in (0, 1) for dc in (0, 1)]
+            for column in (1, 5) for row in (20, 50)]
+
+
+def link_groups(case, sites, cycle, count, period):
+    """2x2 groups on the sites in turn, one word per edge, each word at the edge of its time; returns the next cycle."""
+    for number in range(count):
+        pixels = sites[number % len(sites)]
+        for pixel in pixels:
+            case.pixel(*pixel)
+        fine = case.rng.randint(0, 15)
+        cycles = [cycle + k for k in range(4)]
+        times = [case.time_at(c, fine) for c in cycles]
+        cluster = case.place_cluster(pixels, cycle, 0, check=False, times=times, cycles=cycles)
+        assert cluster is not None
+        cycle += period
+    return cycle
+
+
 def lost_so_far(case, cycle):
     _, totals = prove(case, case.params.get("counted_from", 0))
     case.read(cycle, REGISTER_LOST, totals["lost"])
 
 
-def stale_output_held(case, cycle, closing=1, hold=MILLISECOND_CYCLES):
-    """Every slot taken behind a held output and one hit waiting for hold link cycles, then touching pairs.
+def held_output_slots(case, cycle, closing, pixels):
+    """Five records fill the held output, every slot is taken with the oldest closing, and a hit at T + 100 waits.
 
-    Five records fill the output. The oldest slots close once the others open,
-    and the hit at T + 100 finds no free slot, so it waits for a closing slot.
-    The pairs come more than half the range after every time held in the slots.
-    After a hold of 1.434 to 1.638 ms they compare as slightly earlier than
-    the newest time, so only slots and a newest time that age out during the
-    hold let them open slots of their own.
+    Returns the cycle at which the slots are taken, T, the last cycle of the
+    slot hits and the cycle of the waiting hit.
     """
     ctrl = CTRL_MEMBERS if case.segment.members else 0
     case.write(cycle - 40, REGISTER_FLUSH, model.DEFAULT_FLUSH)
     case.new_segment(cycle, ordered=True, directed=False, flush=model.DEFAULT_FLUSH)
     case.action(cycle, ACTION_READY, data=0)
-    pixels = lone_pixels(case, 5 + case.slots + 1, list(range(8)))
 
     # records that fill the output
     for number in range(5):
@@ -2097,7 +2113,19 @@ def stale_output_held(case, cycle, closing=1, hold=MILLISECOND_CYCLES):
     last = taken
     for number, time in enumerate(times):
         last = max(last, send_lone(case, pixels[5 + number], time, taken - 19 if number < closing else taken))
-    send_lone(case, pixels[-1], base + 100, last + 4)
+    waiting = send_lone(case, pixels[5 + case.slots], base + 100, last + 4)
+    return taken, base, last, waiting
+
+
+def stale_output_held(case, cycle, closing=1, hold=MILLISECOND_CYCLES):
+    """Every slot taken behind a held output and one hit waiting for hold link cycles, then touching pairs.
+
+    Five records fill the output. The oldest slots close once the others open,
+    and the hit at T + 100 finds no free slot, so it waits for a closing slot.
+    The pairs come more than half the range after every time held in the slots.
+    """
+    pixels = lone_pixels(case, 5 + case.slots + 1, list(range(8)))
+    taken, _, last, _ = held_output_slots(case, cycle, closing, pixels)
 
     # output held from the start
     release = cycle + hold
@@ -2124,23 +2152,11 @@ def stale_groups_held(case, cycle):
         last = max(last, send_lone(case, pixel, base + number, cycle + 10))
 
     # groups on one link, one word per edge, in time order
-    link = 3
-    sites = [[(8 * link + column + dc, row + dr) for dr in (0, 1) for dc in (0, 1)]
-             for column in (1, 5) for row in (20, 50)]
+    sites = block_sites(3)
     first = cycle + 10 + HALF_RANGE_CYCLES + 640
     quiet(case, last + 40, first)
     case.new_segment(first, ordered=True)
-    group_cycle = first
-    for number in range(60):
-        pixels = sites[number % len(sites)]
-        for pixel in pixels:
-            case.pixel(*pixel)
-        fine = case.rng.randint(0, 15)
-        cycles = [group_cycle + k for k in range(4)]
-        times = [case.time_at(c, fine) for c in cycles]
-        cluster = case.place_cluster(pixels, group_cycle, 0, check=False, times=times, cycles=cycles)
-        assert cluster is not None
-        group_cycle += 8
+    group_cycle = link_groups(case, sites, first, 60, 8)
 
     # output held until 0.9 ms from the start
     release = cycle + 36000

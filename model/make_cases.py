@@ -83,6 +83,10 @@ GROUP_COMPLETE = 1
 GROUP_SUBSET   = 2
 GROUP_IF_SENT  = 3
 
+# Expected rows that are never accepted and name the fault that gives their record
+RECORD_PART   = 0x05
+RECORD_JOINED = 0x06
+
 REGISTER_CTRL      = 0x8000
 REGISTER_STATUS    = 0x8004
 REGISTER_WINDOW    = 0x8008
@@ -661,6 +665,35 @@ def check_groups(case, engines, groups):
             if other != number:
                 raise SystemExit("%s: groups %d and %d share a record" % (case.name, other, number))
 
+
+def fault_records(case, groups):
+    """Records of the parts of every watched cluster, and of each cluster joined with the one it must stay apart from.
+
+    Rows are (kind, cluster, mask of its hits in time order or the other
+    cluster, record).
+    """
+    index_of = {id(h): i for i, h in enumerate(case.hits)}
+    accepted = {record.key() for _, _, entries in groups for _, record in entries}
+    rows = []
+    for number, cluster in enumerate(case.clusters):
+        hits = sorted(((index_of[id(h)], h) for h in cluster.hits), key=lambda pair: pair[1].time)
+        if getattr(cluster, "watched", False):
+            assert len(hits) <= 8, number
+            for size in range(1, len(hits)):
+                for chosen in itertools.combinations(range(len(hits)), size):
+                    record = cluster_record(case, [hits[i] for i in chosen])
+                    rows.append((RECORD_PART, number, sum(1 << i for i in chosen), record))
+        other = getattr(cluster, "apart_from", None)
+        if other is not None:
+            assert other <= 0xFFFF, other
+            both = hits + [(index_of[id(h)], h) for h in case.clusters[other].hits]
+            rows.append((RECORD_JOINED, number, other, cluster_record(case, both)))
+    for _, number, _, record in rows:
+        if record.key() in accepted:
+            raise SystemExit("%s: a fault record of cluster %d is also an expected one" % (case.name, number))
+    return rows
+
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
@@ -708,6 +741,12 @@ def write_case(case, folder):
                 for word in record.members:
                     handle.write("03%06x%04x%04x%016x\n" % (number, 0, 0, word))
                     entry_count += 1
+        for kind, number, mask, record in fault_records(case, groups):
+            handle.write("%02x%06x%04x%04x%016x\n" % (kind, number, mask, len(record.members), record.summary))
+            entry_count += 1
+            for word in record.members:
+                handle.write("03%06x%04x%04x%016x\n" % (number, 0, 0, word))
+                entry_count += 1
 
     with open(os.path.join(folder, "groups.hex"), "w") as handle:
         handle.write(header(case, "record groups {mode, full mask}"))
@@ -2005,7 +2044,6 @@ STALE_THRESHOLD    = 100
 # A hold of 1.5 ms puts new hits 2^20 - 2^17 to 2^20 LSBs past the held ones,
 # where they compare as slightly earlier and no time jump is seen.
 WRAP_HOLD_CYCLES = 60000
-
 
 def quiet(case, cycle, until):
     """No transfer or record is due from cycle to until, so the activity watchdog waits."""

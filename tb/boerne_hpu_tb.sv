@@ -82,6 +82,12 @@ module boerne_hpu_tb;
     // An expected member row of this kind also accepts the word in its bits 63:32
     localparam logic [7:0] MEMBER_EITHER = 8'h04;
 
+    // Rows of these kinds are never accepted. They name the fault behind their
+    // record: part of one cluster, or a cluster joined with another, whose
+    // number stands in the mask field.
+    localparam logic [7:0] RECORD_PART   = 8'h05;
+    localparam logic [7:0] RECORD_JOINED = 8'h06;
+
     localparam int GROUP_COMPLETE = 1;
     localparam int GROUP_SUBSET   = 2;
     localparam int GROUP_IF_SENT  = 3;
@@ -233,6 +239,7 @@ module boerne_hpu_tb;
 
     logic [15:0]  group_used  [0:GROUP_DEPTH-1];
     bit           group_sent  [0:GROUP_DEPTH-1];
+    bit           group_split [0:GROUP_DEPTH-1];
 
     int           link_count  [LINKS];
     int           expect_count;
@@ -280,7 +287,19 @@ module boerne_hpu_tb;
     // Failure report
     // ------------------------------------------------------------------------
 
+    int          part_records   = 0;
+    int          split_clusters = 0;
+    int          joined_records = 0;
+    string       first_fault    = "";
+
+    function automatic string fault_summary();
+        return $sformatf("%0d clusters split into %0d partial records, %0d records of joined clusters (first: %s)",
+                         split_clusters, part_records, joined_records, first_fault);
+    endfunction
+
     task automatic fail(input string reason);
+        if (part_records + joined_records > 0)
+            reason = reason == "" ? fault_summary() : {fault_summary(), ", then ", reason};
         $display("BENCH FAIL %s (at %0.1f ns, %s)", reason, $realtime, test_name);
         $finish;
     endtask
@@ -683,8 +702,48 @@ module boerne_hpu_tb;
             group_used[group] |= mask;
             return;
         end
-        fail($sformatf("unexpected record %016x with %0d members", summary, member_count));
+        if (!known_fault(summary))
+            fail($sformatf("unexpected record %016x with %0d members", summary, member_count));
     endtask
+
+    function automatic int cluster_size(input int group);
+        for (int entry = 0; entry < expect_count; entry++)
+            if (expect_rows[entry][127:120] == 8'h01 && int'(expect_rows[entry][119:96]) == group)
+                return int'(expect_rows[entry][11:6]);
+        return 0;
+    endfunction
+
+    // A record that the run data names as part of a cluster, or as two
+    // clusters joined, is reported and the run goes on, so that one run shows
+    // every such record. The run fails once the output has drained.
+    function automatic bit known_fault(input logic [63:0] summary);
+        logic [7:0] kind;
+        int         group;
+        int         other;
+        string      text;
+        for (int entry = 0; entry < expect_count; entry++) begin
+            kind = expect_rows[entry][127:120];
+            if (kind != RECORD_PART && kind != RECORD_JOINED) continue;
+            if (expect_rows[entry][63:0] != summary) continue;
+            if (!members_equal(entry, member_count)) continue;
+            group = expect_rows[entry][119:96];
+            other = expect_rows[entry][95:80];
+            if (kind == RECORD_PART) begin
+                text = $sformatf("cluster %0d split, record %016x holds %0d of its %0d hits", group, summary,
+                                 $countones(expect_rows[entry][95:80]), cluster_size(group));
+                part_records++;
+                if (!group_split[group]) split_clusters++;
+                group_split[group] = 1'b1;
+            end else begin
+                text = $sformatf("clusters %0d and %0d joined in record %016x", other, group, summary);
+                joined_records++;
+            end
+            if (first_fault == "") first_fault = text;
+            if (part_records + joined_records <= 8 || kind == RECORD_JOINED) $display("MISMATCH %s", text);
+            return 1'b1;
+        end
+        return 1'b0;
+    endfunction
 
     // ------------------------------------------------------------------------
     // Reset checks
@@ -1164,8 +1223,9 @@ module boerne_hpu_tb;
         if (group_count > 0) $readmemh({folder, "groups.hex"}, group_rows, 0, group_count - 1);
         if (action_count > 0) $readmemh({folder, "actions.hex"}, action_rows, 0, action_count - 1);
         for (int i = 0; i < group_count; i++) begin
-            group_used[i] = '0;
-            group_sent[i] = 1'b0;
+            group_used[i]  = '0;
+            group_sent[i]  = 1'b0;
+            group_split[i] = 1'b0;
         end
         if (expect_count > EXPECT_DEPTH || group_count > GROUP_DEPTH || action_count > ACTION_DEPTH ||
             params[PARAM_COEF_COUNT] > LOAD_DEPTH || params[PARAM_WALK_COUNT] > LOAD_DEPTH)
@@ -1270,6 +1330,7 @@ module boerne_hpu_tb;
             if (value[29:24] == 0 && $realtime - last_activity > 3000.0) break;
         end
         finished = 1'b1;
+        if (part_records + joined_records > 0) fail("");
 
         // a quiet stretch for the idle power figure
         idle_from = $realtime;

@@ -290,11 +290,19 @@ module boerne_hpu_tb;
     int          part_records   = 0;
     int          split_clusters = 0;
     int          joined_records = 0;
-    string       first_fault    = "";
+    string       first_part     = "";
+    string       first_joined   = "";
 
     function automatic string fault_summary();
-        return $sformatf("%0d clusters split into %0d partial records, %0d records of joined clusters (first: %s)",
-                         split_clusters, part_records, joined_records, first_fault);
+        string text;
+        text = "";
+        if (part_records > 0)
+            text = $sformatf("split clusters %0d, partial records %0d (first: %s)", split_clusters, part_records,
+                             first_part);
+        if (part_records > 0 && joined_records > 0) text = {text, ", "};
+        if (joined_records > 0)
+            text = {text, $sformatf("joined records %0d (first: %s)", joined_records, first_joined)};
+        return text;
     endfunction
 
     task automatic fail(input string reason);
@@ -734,11 +742,12 @@ module boerne_hpu_tb;
                 part_records++;
                 if (!group_split[group]) split_clusters++;
                 group_split[group] = 1'b1;
+                if (first_part == "") first_part = text;
             end else begin
                 text = $sformatf("clusters %0d and %0d joined in record %016x", other, group, summary);
                 joined_records++;
+                if (first_joined == "") first_joined = text;
             end
-            if (first_fault == "") first_fault = text;
             if (part_records + joined_records <= 8 || kind == RECORD_JOINED) $display("MISMATCH %s", text);
             return 1'b1;
         end

@@ -1191,8 +1191,8 @@ def build_backpressure():
     append_part(case, port_hold_cluster())
     lost_so_far(case, case.last_cycle() + 200)
 
-    # touching pairs after a hold of 1.5 ms, past the range in which a time jump is seen
-    stale_output_held(case, case.last_cycle() + pause_cycles(model.DEFAULT_FLUSH) + 40, hold=WRAP_HOLD_CYCLES)
+    # hits held in the merger through a hold of 1.5 ms, then groups, pairs and a hit one range after a held one
+    wrap_output_held(case, case.last_cycle() + pause_cycles(model.DEFAULT_FLUSH) + 40)
     return case
 
 
@@ -2045,6 +2045,16 @@ STALE_THRESHOLD    = 100
 # where they compare as slightly earlier and no time jump is seen.
 WRAP_HOLD_CYCLES = 60000
 
+# Hits held in the merger buffers, the held hit and the pixel beside it of the
+# hit one range later, the link of the groups and the period of the groups
+# that keep the block busy until that hit
+BUFFERED_HITS  = 8
+REJOIN_PIXELS  = [(3, 52), (4, 53)]
+GROUP_LINK     = 5
+BURST_GROUPS   = 60
+SPARSE_PERIOD  = 128
+
+
 def quiet(case, cycle, until):
     """No transfer or record is due from cycle to until, so the activity watchdog waits."""
     case.action(cycle, ACTION_QUIET, data=int((until - cycle) * COL_NS))
@@ -2175,6 +2185,77 @@ def stale_output_held(case, cycle, closing=1, hold=MILLISECOND_CYCLES):
     end = boundary_pairs(case, start, 80)
     lost_so_far(case, end + 200)
     case.watchdog_us += int(hold * COL_NS / 1000) + 100
+    return end + 400
+
+
+def apart(pixels, others):
+    return [p for p in pixels if all(abs(p[0] - c) > 2 or abs(p[1] - r) > 2 for c, r in others)]
+
+
+def wrap_output_held(case, cycle):
+    """Every slot taken and hits held in the block through a 1.5 ms hold, then hits that follow the wall clock.
+
+    The slots and the hit at T + 100 are those of stale_output_held, and eight
+    lone hits at T + 110 to T + 124 on links 0 to 3 wait behind it in the
+    merger. Every held hit was taken more than 60,000 core cycles before it
+    reaches the match stage, so it must leave as a record of its own and must
+    never stand as the newest time. From the second edge after the release,
+    link 5 takes 60 2x2 groups back to back, then every link takes touching
+    pairs, and link 5 a group every 128 edges, which keeps the FLUSH idle
+    count below its limit. At the edge of T + 2^20 + 113, one range after the
+    held hit at T + 110, link 0 takes a hit on the pixel beside it, and the two
+    must leave apart. The new hits lie 2^20 - 2^17 to 2^20 LSBs past the held
+    ones, so they compare as slightly earlier and no time jump is seen.
+    """
+    held_pixel, beside = REJOIN_PIXELS
+    case.pixel(*held_pixel)
+    case.pixel(*beside)
+    drawn = lone_pixels(case, 5 + case.slots + 13, list(range(8)))
+    pixels = apart(drawn, REJOIN_PIXELS)[:5 + case.slots + 1]
+    assert len(pixels) == 5 + case.slots + 1
+    buffered = [held_pixel]
+    while len(buffered) < BUFFERED_HITS:
+        more = lone_pixels(case, BUFFERED_HITS, [0, 1, 2, 3])
+        drawn += more
+        buffered += apart(more, pixels + buffered + [beside])
+    buffered = buffered[:BUFFERED_HITS]
+    for pixel in set(drawn) - set(pixels) - set(buffered):
+        del case.coefficients[pixel]
+    taken, base, last, waiting = held_output_slots(case, cycle, 1, pixels)
+
+    # held behind the waiting hit in the merger
+    first = waiting + 6
+    case.new_segment(first, ordered=True)
+    for number, pixel in enumerate(buffered):
+        last = max(last, send_lone(case, pixel, base + 110 + 2 * number, first + number // 4))
+    held_cluster = len(case.clusters) - BUFFERED_HITS
+
+    # output held from the start
+    release = cycle + WRAP_HOLD_CYCLES
+    quiet(case, last + 40, release + 40)
+    case.action(release, ACTION_READY, data=case.ready)
+
+    # groups back to back, then pairs, then groups that keep the block busy
+    start = release + 1
+    rejoin = taken + model.TIME_RANGE // 16 + 7
+    case.new_segment(start, ordered=True)
+    watched = len(case.clusters)
+    sites = block_sites(GROUP_LINK)
+    end = link_groups(case, sites, start, BURST_GROUPS, 4)
+    end = boundary_pairs(case, end + 4, 80)
+    end = link_groups(case, sites, end + 4, (rejoin - end) // SPARSE_PERIOD + 2, SPARSE_PERIOD)
+    for cluster in case.clusters[watched:]:
+        cluster.watched = True
+
+    # one whole range after the held hit, on the pixel beside it
+    time = case.time_at(rejoin, 1)
+    assert time == base + 113 + model.TIME_RANGE
+    send_lone(case, beside, time, rejoin)
+    case.clusters[-1].apart_from = held_cluster
+    end = max(end, rejoin)
+
+    lost_so_far(case, end + 200)
+    case.watchdog_us += int((end - cycle) * COL_NS / 1000) + 100
     return end + 400
 
 

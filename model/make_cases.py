@@ -83,6 +83,10 @@ GROUP_COMPLETE = 1
 GROUP_SUBSET   = 2
 GROUP_IF_SENT  = 3
 
+# Expected rows that are never accepted and name the fault that gives their record
+RECORD_PART   = 0x05
+RECORD_JOINED = 0x06
+
 REGISTER_CTRL      = 0x8000
 REGISTER_STATUS    = 0x8004
 REGISTER_WINDOW    = 0x8008
@@ -661,6 +665,35 @@ def check_groups(case, engines, groups):
             if other != number:
                 raise SystemExit("%s: groups %d and %d share a record" % (case.name, other, number))
 
+
+def fault_records(case, groups):
+    """Records of the parts of every watched cluster, and of each cluster joined with the one it must stay apart from.
+
+    Rows are (kind, cluster, mask of its hits in time order or the other
+    cluster, record).
+    """
+    index_of = {id(h): i for i, h in enumerate(case.hits)}
+    accepted = {record.key() for _, _, entries in groups for _, record in entries}
+    rows = []
+    for number, cluster in enumerate(case.clusters):
+        hits = sorted(((index_of[id(h)], h) for h in cluster.hits), key=lambda pair: pair[1].time)
+        if getattr(cluster, "watched", False):
+            assert len(hits) <= 8, number
+            for size in range(1, len(hits)):
+                for chosen in itertools.combinations(range(len(hits)), size):
+                    record = cluster_record(case, [hits[i] for i in chosen])
+                    rows.append((RECORD_PART, number, sum(1 << i for i in chosen), record))
+        other = getattr(cluster, "apart_from", None)
+        if other is not None:
+            assert other <= 0xFFFF, other
+            both = hits + [(index_of[id(h)], h) for h in case.clusters[other].hits]
+            rows.append((RECORD_JOINED, number, other, cluster_record(case, both)))
+    for _, number, _, record in rows:
+        if record.key() in accepted:
+            raise SystemExit("%s: a fault record of cluster %d is also an expected one" % (case.name, number))
+    return rows
+
+
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
@@ -708,6 +741,12 @@ def write_case(case, folder):
                 for word in record.members:
                     handle.write("03%06x%04x%04x%016x\n" % (number, 0, 0, word))
                     entry_count += 1
+        for kind, number, mask, record in fault_records(case, groups):
+            handle.write("%02x%06x%04x%04x%016x\n" % (kind, number, mask, len(record.members), record.summary))
+            entry_count += 1
+            for word in record.members:
+                handle.write("03%06x%04x%04x%016x\n" % (number, 0, 0, word))
+                entry_count += 1
 
     with open(os.path.join(folder, "groups.hex"), "w") as handle:
         handle.write(header(case, "record groups {mode, full mask}"))
@@ -1152,8 +1191,8 @@ def build_backpressure():
     append_part(case, port_hold_cluster())
     lost_so_far(case, case.last_cycle() + 200)
 
-    # touching pairs after a hold of 1.5 ms, past the range in which a time jump is seen
-    stale_output_held(case, case.last_cycle() + pause_cycles(model.DEFAULT_FLUSH) + 40, hold=WRAP_HOLD_CYCLES)
+    # hits held in the merger through a hold of 1.5 ms, then groups, pairs and a hit one range after a held one
+    wrap_output_held(case, case.last_cycle() + pause_cycles(model.DEFAULT_FLUSH) + 40)
     return case
 
 
@@ -2006,6 +2045,15 @@ STALE_THRESHOLD    = 100
 # where they compare as slightly earlier and no time jump is seen.
 WRAP_HOLD_CYCLES = 60000
 
+# Hits held in the merger buffers, the held hit and the pixel beside it of the
+# hit one range later, the link of the groups and the period of the groups
+# that keep the block busy until that hit
+BUFFERED_HITS  = 8
+REJOIN_PIXELS  = [(3, 52), (4, 53)]
+GROUP_LINK     = 5
+BURST_GROUPS   = 60
+SPARSE_PERIOD  = 128
+
 
 def quiet(case, cycle, until):
     """No transfer or record is due from cycle to until, so the activity watchdog waits."""
@@ -2064,26 +2112,42 @@ def link_pairs(case, cycle, count, tots=False):
     return cycle
 
 
+def block_sites(link):
+    """Four 2x2 blocks of one link, apart from each other and from the boundary pairs."""
+    return [[(8 * link + column + dc, row + dr) for dr in (0, 1) for dc in (0, 1)]
+            for column in (1, 5) for row in (20, 50)]
+
+
+def link_groups(case, sites, cycle, count, period):
+    """2x2 groups on the sites in turn, one word per edge, each word at the edge of its time; returns the next cycle."""
+    for number in range(count):
+        pixels = sites[number % len(sites)]
+        for pixel in pixels:
+            case.pixel(*pixel)
+        fine = case.rng.randint(0, 15)
+        cycles = [cycle + k for k in range(4)]
+        times = [case.time_at(c, fine) for c in cycles]
+        cluster = case.place_cluster(pixels, cycle, 0, check=False, times=times, cycles=cycles)
+        assert cluster is not None
+        cycle += period
+    return cycle
+
+
 def lost_so_far(case, cycle):
     _, totals = prove(case, case.params.get("counted_from", 0))
     case.read(cycle, REGISTER_LOST, totals["lost"])
 
 
-def stale_output_held(case, cycle, closing=1, hold=MILLISECOND_CYCLES):
-    """Every slot taken behind a held output and one hit waiting for hold link cycles, then touching pairs.
+def held_output_slots(case, cycle, closing, pixels):
+    """Five records fill the held output, every slot is taken with the oldest closing, and a hit at T + 100 waits.
 
-    Five records fill the output. The oldest slots close once the others open,
-    and the hit at T + 100 finds no free slot, so it waits for a closing slot.
-    The pairs come more than half the range after every time held in the slots.
-    After a hold of 1.434 to 1.638 ms they compare as slightly earlier than
-    the newest time, so only slots and a newest time that age out during the
-    hold let them open slots of their own.
+    Returns the cycle at which the slots are taken, T, the last cycle of the
+    slot hits and the cycle of the waiting hit.
     """
     ctrl = CTRL_MEMBERS if case.segment.members else 0
     case.write(cycle - 40, REGISTER_FLUSH, model.DEFAULT_FLUSH)
     case.new_segment(cycle, ordered=True, directed=False, flush=model.DEFAULT_FLUSH)
     case.action(cycle, ACTION_READY, data=0)
-    pixels = lone_pixels(case, 5 + case.slots + 1, list(range(8)))
 
     # records that fill the output
     for number in range(5):
@@ -2097,7 +2161,19 @@ def stale_output_held(case, cycle, closing=1, hold=MILLISECOND_CYCLES):
     last = taken
     for number, time in enumerate(times):
         last = max(last, send_lone(case, pixels[5 + number], time, taken - 19 if number < closing else taken))
-    send_lone(case, pixels[-1], base + 100, last + 4)
+    waiting = send_lone(case, pixels[5 + case.slots], base + 100, last + 4)
+    return taken, base, last, waiting
+
+
+def stale_output_held(case, cycle, closing=1, hold=MILLISECOND_CYCLES):
+    """Every slot taken behind a held output and one hit waiting for hold link cycles, then touching pairs.
+
+    Five records fill the output. The oldest slots close once the others open,
+    and the hit at T + 100 finds no free slot, so it waits for a closing slot.
+    The pairs come more than half the range after every time held in the slots.
+    """
+    pixels = lone_pixels(case, 5 + case.slots + 1, list(range(8)))
+    taken, _, last, _ = held_output_slots(case, cycle, closing, pixels)
 
     # output held from the start
     release = cycle + hold
@@ -2109,6 +2185,77 @@ def stale_output_held(case, cycle, closing=1, hold=MILLISECOND_CYCLES):
     end = boundary_pairs(case, start, 80)
     lost_so_far(case, end + 200)
     case.watchdog_us += int(hold * COL_NS / 1000) + 100
+    return end + 400
+
+
+def apart(pixels, others):
+    return [p for p in pixels if all(abs(p[0] - c) > 2 or abs(p[1] - r) > 2 for c, r in others)]
+
+
+def wrap_output_held(case, cycle):
+    """Every slot taken and hits held in the block through a 1.5 ms hold, then hits that follow the wall clock.
+
+    The slots and the hit at T + 100 are those of stale_output_held, and eight
+    lone hits at T + 110 to T + 124 on links 0 to 3 wait behind it in the
+    merger. Every held hit was taken more than 60,000 core cycles before it
+    reaches the match stage, so it must leave as a record of its own and must
+    never stand as the newest time. From the second edge after the release,
+    link 5 takes 60 2x2 groups back to back, then every link takes touching
+    pairs, and link 5 a group every 128 edges, which keeps the FLUSH idle
+    count below its limit. At the edge of T + 2^20 + 113, one range after the
+    held hit at T + 110, link 0 takes a hit on the pixel beside it, and the two
+    must leave apart. The new hits lie 2^20 - 2^17 to 2^20 LSBs past the held
+    ones, so they compare as slightly earlier and no time jump is seen.
+    """
+    held_pixel, beside = REJOIN_PIXELS
+    case.pixel(*held_pixel)
+    case.pixel(*beside)
+    drawn = lone_pixels(case, 5 + case.slots + 13, list(range(8)))
+    pixels = apart(drawn, REJOIN_PIXELS)[:5 + case.slots + 1]
+    assert len(pixels) == 5 + case.slots + 1
+    buffered = [held_pixel]
+    while len(buffered) < BUFFERED_HITS:
+        more = lone_pixels(case, BUFFERED_HITS, [0, 1, 2, 3])
+        drawn += more
+        buffered += apart(more, pixels + buffered + [beside])
+    buffered = buffered[:BUFFERED_HITS]
+    for pixel in set(drawn) - set(pixels) - set(buffered):
+        del case.coefficients[pixel]
+    taken, base, last, waiting = held_output_slots(case, cycle, 1, pixels)
+
+    # held behind the waiting hit in the merger
+    first = waiting + 6
+    case.new_segment(first, ordered=True)
+    for number, pixel in enumerate(buffered):
+        last = max(last, send_lone(case, pixel, base + 110 + 2 * number, first + number // 4))
+    held_cluster = len(case.clusters) - BUFFERED_HITS
+
+    # output held from the start
+    release = cycle + WRAP_HOLD_CYCLES
+    quiet(case, last + 40, release + 40)
+    case.action(release, ACTION_READY, data=case.ready)
+
+    # groups back to back, then pairs, then groups that keep the block busy
+    start = release + 1
+    rejoin = taken + model.TIME_RANGE // 16 + 7
+    case.new_segment(start, ordered=True)
+    watched = len(case.clusters)
+    sites = block_sites(GROUP_LINK)
+    end = link_groups(case, sites, start, BURST_GROUPS, 4)
+    end = boundary_pairs(case, end + 4, 80)
+    end = link_groups(case, sites, end + 4, (rejoin - end) // SPARSE_PERIOD + 2, SPARSE_PERIOD)
+    for cluster in case.clusters[watched:]:
+        cluster.watched = True
+
+    # one whole range after the held hit, on the pixel beside it
+    time = case.time_at(rejoin, 1)
+    assert time == base + 113 + model.TIME_RANGE
+    send_lone(case, beside, time, rejoin)
+    case.clusters[-1].apart_from = held_cluster
+    end = max(end, rejoin)
+
+    lost_so_far(case, end + 200)
+    case.watchdog_us += int((end - cycle) * COL_NS / 1000) + 100
     return end + 400
 
 
@@ -2124,23 +2271,11 @@ def stale_groups_held(case, cycle):
         last = max(last, send_lone(case, pixel, base + number, cycle + 10))
 
     # groups on one link, one word per edge, in time order
-    link = 3
-    sites = [[(8 * link + column + dc, row + dr) for dr in (0, 1) for dc in (0, 1)]
-             for column in (1, 5) for row in (20, 50)]
+    sites = block_sites(3)
     first = cycle + 10 + HALF_RANGE_CYCLES + 640
     quiet(case, last + 40, first)
     case.new_segment(first, ordered=True)
-    group_cycle = first
-    for number in range(60):
-        pixels = sites[number % len(sites)]
-        for pixel in pixels:
-            case.pixel(*pixel)
-        fine = case.rng.randint(0, 15)
-        cycles = [group_cycle + k for k in range(4)]
-        times = [case.time_at(c, fine) for c in cycles]
-        cluster = case.place_cluster(pixels, group_cycle, 0, check=False, times=times, cycles=cycles)
-        assert cluster is not None
-        group_cycle += 8
+    group_cycle = link_groups(case, sites, first, 60, 8)
 
     # output held until 0.9 ms from the start
     release = cycle + 36000

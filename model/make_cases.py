@@ -2045,11 +2045,24 @@ STALE_THRESHOLD    = 100
 # where they compare as slightly earlier and no time jump is seen.
 WRAP_HOLD_CYCLES = 60000
 
-# Hits held in the merger buffers, the held hit and the pixel beside it of the
-# hit one range later, the link of the groups and the period of the groups
-# that keep the block busy until that hit
-BUFFERED_HITS  = 8
-REJOIN_PIXELS  = [(3, 52), (4, 53)]
+# Hits held in the merger buffers, taken link by link in this order of their
+# times, with the link of the groups last, so that its groups pass no held hit.
+# The first link also fills the merger output register and the engine's skid
+# and entry registers. Behind the held hits, each link takes fresh hits late in
+# the hold, which pass the held hits of later links in the merger and keep the
+# low slots open, so that later held hits open higher-numbered slots.
+HELD_LINKS     = [0, 1, 2, 3, 4, 6, 7, 5]
+HELD_PER_LINK  = 3
+HELD_IN_ENGINE = 3
+FRESH_HITS     = [2, 2, 2, 2, 1, 1, 1, 1]
+FRESH_LEAD     = 400
+
+# Held hits lie 64 LSBs apart, so that the hits one range after them never hold
+# more than three slots at once
+HELD_SPACING   = 64
+
+# Link of the groups, and the period of the groups that keep the block busy
+# until the hits one range after the held ones
 GROUP_LINK     = 5
 BURST_GROUPS   = 60
 SPARSE_PERIOD  = 128
@@ -2192,47 +2205,84 @@ def apart(pixels, others):
     return [p for p in pixels if all(abs(p[0] - c) > 2 or abs(p[1] - r) > 2 for c, r in others)]
 
 
+def clear_pixels(case, count, link, avoid, below):
+    """Pixels of one link apart from avoid and from each other, each with the pixel below it when below is set."""
+    chosen = []
+    while len(chosen) < count:
+        column = 8 * link + case.rng.randint(0, 7)
+        row = case.rng.randint(0, 62)
+        pixels = [(column, row), (column, row + 1)] if below else [(column, row)]
+        taken = [p for other in chosen for p in other] + avoid
+        if any(p in case.coefficients or p in case.reserved_pixels for p in pixels):
+            continue
+        if len(apart(pixels, taken)) < len(pixels):
+            continue
+        for pixel in pixels:
+            case.pixel(*pixel)
+            case.reserved_pixels.add(pixel)
+        chosen.append(pixels)
+    return chosen
+
+
 def wrap_output_held(case, cycle):
     """Every slot taken and hits held in the block through a 1.5 ms hold, then hits that follow the wall clock.
 
-    The slots and the hit at T + 100 are those of stale_output_held, and eight
-    lone hits at T + 110 to T + 124 on links 0 to 3 wait behind it in the
-    merger. Every held hit was taken more than 60,000 core cycles before it
-    reaches the match stage, so it must leave as a record of its own and must
-    never stand as the newest time. From the second edge after the release,
-    link 5 takes 60 2x2 groups back to back, then every link takes touching
-    pairs, and link 5 a group every 128 edges, which keeps the FLUSH idle
-    count below its limit. At the edge of T + 2^20 + 113, one range after the
-    held hit at T + 110, link 0 takes a hit on the pixel beside it, and the two
-    must leave apart. The new hits lie 2^20 - 2^17 to 2^20 LSBs past the held
-    ones, so they compare as slightly earlier and no time jump is seen.
+    The slots and the hit at T + 100 are those of stale_output_held. Behind it,
+    every link takes three lone hits, 64 LSBs apart from T + 110 on, which wait
+    in its merger buffer, and the first link three more before them, which wait
+    in the merger output and the engine's input registers. Every held hit was
+    taken more than 60,000 core cycles before it reaches the match stage, so it
+    must leave as a record of its own and must never stand as the newest time.
+    Late in the hold every link takes one or two fresh lone hits. The merger
+    issues them as soon as the held hits of their own link have left, so they
+    keep the low slots open, and the held hits of later links open
+    higher-numbered ones. From the second edge after the release, link 5 takes
+    60 2x2 groups back to back, then every link takes touching pairs, and link 5
+    a group every 128 edges, which keeps the FLUSH idle count below its limit.
+    One whole range and 3 LSBs after each held hit, a hit on the pixel below it
+    must leave apart from it. The new hits lie 2^20 - 2^17 to 2^20 LSBs past the
+    held ones, so they compare as slightly earlier and no time jump is seen.
     """
-    held_pixel, beside = REJOIN_PIXELS
-    case.pixel(*held_pixel)
-    case.pixel(*beside)
+    avoid = [p for site in block_sites(GROUP_LINK) for p in site]
+    avoid += [(8 * link + 7 + step, row) for row in (12, 44) for link in range(7) for step in (0, 1)]
     drawn = lone_pixels(case, 5 + case.slots + 13, list(range(8)))
-    pixels = apart(drawn, REJOIN_PIXELS)[:5 + case.slots + 1]
-    assert len(pixels) == 5 + case.slots + 1
-    buffered = [held_pixel]
-    while len(buffered) < BUFFERED_HITS:
-        more = lone_pixels(case, BUFFERED_HITS, [0, 1, 2, 3])
-        drawn += more
-        buffered += apart(more, pixels + buffered + [beside])
-    buffered = buffered[:BUFFERED_HITS]
-    for pixel in set(drawn) - set(pixels) - set(buffered):
+    pixels = apart(drawn, avoid)[:5 + case.slots]
+    assert len(pixels) == 5 + case.slots
+    for pixel in set(drawn) - set(pixels):
         del case.coefficients[pixel]
-    taken, base, last, waiting = held_output_slots(case, cycle, 1, pixels)
+    avoid += pixels
+    counts = [HELD_PER_LINK + HELD_IN_ENGINE] + [HELD_PER_LINK] * (len(HELD_LINKS) - 1)
+    held = clear_pixels(case, 1, HELD_LINKS[0], avoid, True)
+    for link, count in zip(HELD_LINKS, counts):
+        held += clear_pixels(case, count, link, avoid + [p for pair in held for p in pair], True)
+    avoid += [p for pair in held for p in pair]
+    fresh = []
+    for link, count in zip(HELD_LINKS, FRESH_HITS):
+        fresh += clear_pixels(case, count, link, avoid + [p for single in fresh for p in single], False)
+    taken, base, last, waiting = held_output_slots(case, cycle, 1, pixels + [held[0][0]])
+    held_hits = [(len(case.clusters) - 1, base + 100)]
 
-    # held behind the waiting hit in the merger
+    # held behind the waiting hit, a segment per link, in which the model finds free slots
     first = waiting + 6
-    case.new_segment(first, ordered=True)
-    for number, pixel in enumerate(buffered):
-        last = max(last, send_lone(case, pixel, base + 110 + 2 * number, first + number // 4))
-    held_cluster = len(case.clusters) - BUFFERED_HITS
+    for order, count in enumerate(counts):
+        case.new_segment(first, ordered=True)
+        for k in range(count):
+            number = len(held_hits)
+            send = first + k if order == 0 else first + HELD_IN_ENGINE + 4 + k
+            time = base + 110 + HELD_SPACING * (number - 1)
+            last = max(last, send_lone(case, held[number][0], time, send))
+            held_hits.append((len(case.clusters) - 1, time))
+
+    # fresh hits late in the hold
+    release = cycle + WRAP_HOLD_CYCLES
+    fresh_cycle = release - FRESH_LEAD
+    quiet(case, last + 40, fresh_cycle)
+    case.new_segment(fresh_cycle, ordered=True)
+    for number, single in enumerate(fresh):
+        send_lone(case, single[0], case.time_at(fresh_cycle, number), fresh_cycle + number)
 
     # output held from the start
-    release = cycle + WRAP_HOLD_CYCLES
-    quiet(case, last + 40, release + 40)
+    quiet(case, fresh_cycle + 40, release + 40)
     case.action(release, ACTION_READY, data=case.ready)
 
     # groups back to back, then pairs, then groups that keep the block busy
@@ -2243,16 +2293,16 @@ def wrap_output_held(case, cycle):
     sites = block_sites(GROUP_LINK)
     end = link_groups(case, sites, start, BURST_GROUPS, 4)
     end = boundary_pairs(case, end + 4, 80)
-    end = link_groups(case, sites, end + 4, (rejoin - end) // SPARSE_PERIOD + 2, SPARSE_PERIOD)
+    end = link_groups(case, sites, end + 4, (rejoin - end - 12) // SPARSE_PERIOD + 1, SPARSE_PERIOD)
+
+    # one whole range after each held hit, and 3 LSBs later, on the pixel below it
+    for number, (cluster, held_time) in enumerate(held_hits):
+        time = held_time + 3 + model.TIME_RANGE
+        last = send_lone(case, held[number][1], time, rejoin + (time - case.time_at(rejoin, 0)) // 16)
+        case.clusters[-1].apart_from = cluster
+    end = link_groups(case, sites, last + 24, 2, SPARSE_PERIOD)
     for cluster in case.clusters[watched:]:
         cluster.watched = True
-
-    # one whole range after the held hit, on the pixel beside it
-    time = case.time_at(rejoin, 1)
-    assert time == base + 113 + model.TIME_RANGE
-    send_lone(case, beside, time, rejoin)
-    case.clusters[-1].apart_from = held_cluster
-    end = max(end, rejoin)
 
     lost_so_far(case, end + 200)
     case.watchdog_us += int((end - cycle) * COL_NS / 1000) + 100

@@ -2045,14 +2045,15 @@ STALE_THRESHOLD    = 100
 # where they compare as slightly earlier and no time jump is seen.
 WRAP_HOLD_CYCLES = 60000
 
-# Hits held in the merger buffers, taken link by link in this order of their
-# times, with the link of the groups last, so that its groups pass no held hit.
-# The first link also fills the merger output register and the engine's skid
-# and entry registers. Behind the held hits, each link takes fresh hits late in
-# the hold, which pass the held hits of later links in the merger and keep the
-# low slots open, so that later held hits open higher-numbered slots.
+# Hits held in the merger buffers, six on each link so that every entry of
+# every buffer holds one, taken link by link in this order of their times, with
+# the link of the groups last, so that its groups pass no held hit. The first
+# link also fills the merger output register and the engine's skid and entry
+# registers. Behind the held hits, each link takes fresh hits late in the hold,
+# which pass the held hits of later links in the merger and keep the low slots
+# open, so that later held hits open higher-numbered slots.
 HELD_LINKS     = [0, 1, 2, 3, 4, 6, 7, 5]
-HELD_PER_LINK  = 3
+HELD_PER_LINK  = 6
 HELD_IN_ENGINE = 3
 FRESH_HITS     = [2, 2, 2, 2, 1, 1, 1, 1]
 FRESH_LEAD     = 400
@@ -2228,8 +2229,8 @@ def wrap_output_held(case, cycle):
     """Every slot taken and hits held in the block through a 1.5 ms hold, then hits that follow the wall clock.
 
     The slots and the hit at T + 100 are those of stale_output_held. Behind it,
-    every link takes three lone hits, 64 LSBs apart from T + 110 on, which wait
-    in its merger buffer, and the first link three more before them, which wait
+    every link takes six lone hits, 64 LSBs apart from T + 110 on, which fill
+    its merger buffer, and the first link three more before them, which wait
     in the merger output and the engine's input registers. Every held hit was
     taken more than 60,000 core cycles before it reaches the match stage, so it
     must leave as a record of its own and must never stand as the newest time.

@@ -334,8 +334,11 @@ edge, while the flops behind that gate are held in reset. A bank stage that repe
 pending rewrites or rereads the same word, inside the gate's four-cycle close, so neither the records nor the gate
 enable change. Inverting the reset flag of the registers region stops its clock while the reset holds and keeps it
 running afterwards, so it costs idle power and changes no output that the bench reads once the resets have had an
-edge. Without its FIFO term, the FLUSH idle count runs on only in the cycle between the empty flag falling
-and the pop, which lies within the one-cycle spread of the pointer synchronizer. The Gray-step check on the link
+edge. A slot whose age loses bit 3 between epoch ticks differs only after a stale hit has opened it. The age still
+reads 8 in the first cycle after the allocation, which sets the closing flag, and the flag keeps the slot from
+matching until it is freed, so the age that restarts from 0 is never read. Without its FIFO term, the FLUSH idle
+count runs on only in the cycle between the empty flag falling and the pop, which lies within the one-cycle spread
+of the pointer synchronizer. The Gray-step check on the link
 FIFO's write pointer acts only under metastability, which RTL simulation does not model, so the directed run
 ``tests/run_bench.sh gray_step`` forces the synchronized pointer of link 2 two, three, five and sixteen steps ahead
 and one step back and fails if the read side takes any of them. The same run shows the read side the pointer clear

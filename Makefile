@@ -79,7 +79,7 @@ $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(MACRO_LEFS) flow/floorplan.tc
 $(eval $(call stamp,pdn,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,scan,$(BUILD)/3_pdn.odb flow/scan_replace.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,global_place,$(BUILD)/4_scan.odb flow/global_place.tcl flow/scan_stitch.tcl $(LIBRARY) $(SDC)))
-$(eval $(call stamp,place,$(BUILD)/5_global_place.odb flow/place.tcl flow/merger_output.tcl $(LIBRARY) $(SDC)))
+$(eval $(call stamp,place,$(BUILD)/5_global_place.odb flow/place.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,legal_repair,$(BUILD)/7_detail_place.odb flow/legal_repair.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,tree,$(BUILD)/8_legal_repair.odb flow/cts.tcl flow/trunk_plan.tcl $(LIBRARY) $(SDC)))
 $(eval $(call stamp,cts_repair,$(BUILD)/9_1_tree.odb flow/cts_repair.tcl flow/trunk_plan.tcl $(LIBRARY) $(SDC)))

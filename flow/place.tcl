@@ -5,7 +5,6 @@
 
 source flow/lib.tcl
 open_stage 5_global_place
-source flow/merger_output.tcl
 
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 estimate_parasitics -placement

@@ -31,8 +31,8 @@ module boerne_merger
     logic [LINKS-1:0]                 present;
     logic [LINKS-1:0]                 dequeue;
     // The head words are kept, so that the mapper cannot fold the select
-    // into the buffers' read multiplexers. The select then meets them only in
-    // the pair gates, which the flow places beside the output register.
+    // into the buffers' read multiplexers, and each bit of a link pair
+    // meets its select in a single AND-OR gate.
     (* keep *) logic [LINKS-1:0][HIT_WIDTH-1:0] head;
     age_t [LINKS-1:0]                 head_age;
     logic [LINKS-1:0][TIME_WIDTH-1:0] head_time;

@@ -54,6 +54,21 @@ source flow/route_repair.tcl
 route_layers
 
 set_placement_padding -masters ${cell_prefix}__conb_1 -left 1 -right 1
+
+# The clock trunks' non-default rules come off for global routing and go
+# back before the save, as in the antenna session. With them on, run r38's
+# first route stopped in its 41st congestion round with GRT-0183 (heap
+# underflow) on a trunk net, and its earlier attempt, after 50 rounds with
+# overflow left, dropped one trunk's rule (GRT-0273) and began 50 more.
+set kept_rules {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend kept_rules $net [$net getNonDefaultRule]
+        $net setNonDefaultRule NULL
+    }
+}
+puts "global route: [expr {[llength $kept_rules] / 2}] non-default rules lifted"
+
 # The router stops after 50 rounds of rerouting with what overflow is left,
 # so that the detailed router and its report show where it lies, rather
 # than stopping the flow here.
@@ -88,6 +103,9 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # restarts from this database rather than from the clock tree.
 global_connect
 check_placement -verbose
+foreach {net rule} $kept_rules {
+    $net setNonDefaultRule $rule
+}
 save_stage 10_1_timing
 
 estimate_parasitics -global_routing

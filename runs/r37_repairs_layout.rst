@@ -102,7 +102,8 @@ What was not run
 
 The global route stage's repair session spent more than two and a half hours in the full reroute that follows the
 diodes, in FastRoute's maze routing, and the run was stopped there, as run r35 was. Why this reroute takes so long
-(10,117 diodes placed before a full reroute with 50 congestion iterations) has not been examined. The route stage, the ECO stage with its trims and
+(10,117 diodes placed before a full reroute with 50 congestion iterations) was not examined in this run. Run
+r38's record (``runs/r38_age_layout.rst``) gives the cause, found on this run's databases. The route stage, the ECO stage with its trims and
 shift-mode hold round, the final database, the views, the layout picture and the sign-off command have not run on
 commit ``381d164``. The sign-off checks that need no layout ran apart, each with its own output folder, on commit
 ``712c936`` with the synthesis netlist of the same RTL: ``lock``, ``design``, ``size`` (61,518 cells), ``bench``,

@@ -104,6 +104,10 @@ r36    trial     legal placement        -11.146    -2140.1     -0.424 / -0.151  
 r37    381d164   global route session,  -0.899     -15.1       -0.527 / -0.013      left      none   not read
                  repair session not
                  ended
+r38    3571504   global route stage,    -1.538     -11.3       +0.105 / +0.100      0         none   53%
+                 RTL of 07b6d93,
+                 route stage not
+                 ended
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -192,3 +196,8 @@ legal placement, with ideal clocks.
 
 Run r37 ran ``make signoff`` from a clean checkout of commit ``381d164``, the layout of every mend since release 1.0
 (``runs/r37_repairs_layout.rst``) and was stopped in the same repair session as r35. Its figures are read as r35's.
+
+Run r38 lays out the hit age of commit ``07b6d93`` with every earlier mend (``runs/r38_age_layout.rst``). Its first
+attempt, which moved the merger's pair gates onto their output register, did not converge in global routing and
+was stopped. The row gives the second attempt at the end of the global route stage (commit ``3571504``), on global
+route parasitics after both hold sessions; the overflow is that of the stage's first global route.

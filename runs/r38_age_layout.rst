@@ -145,3 +145,23 @@ gates, the bus side's address select, and a 0.28 pF wire to ``u_engine.u_curve.p
 
 Six more endpoints of the same register miss by 0.61 to 1.23 ns, and the catch-up counters of link 2 by up to
 0.51 ns. The merger to engine paths of run r37 no longer lead the list. The route stage started on this database.
+
+Route stage
+-----------
+
+The detailed route of the second attempt took about 76 minutes and 29 optimization rounds, from 126,066 markers
+after round 0 to none, with 7.67 m of wire. It left 229 nets over their antenna ratio (run r24: 607), and the
+stage's first antenna round was running when the session's time ran out and the run was stopped.
+
+What was not run
+----------------
+
+The route stage's antenna rounds, the ECO stage with its trims and shift-mode hold round, the final database, the
+GDS, the views, the layout picture and the sign-off command have not run on the RTL of commit ``07b6d93``. The
+stage databases up to the global route stage are saved in the run's clone, so ``make signoff`` there restarts with
+the route stage. The setup miss of -1.538 ns at the end of the global route stage is left to the ECO stage, which
+has not yet met a miss of that size. The sign-off checks that need no layout ran apart on commit ``d7806df`` (the
+test command, ``.ci/run`` on a clean clone with an empty home folder, 1,171 s): ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` pass, ``size`` passes at 69,229 cells. ``gatesim`` passed 12 of its 13 items on the
+synthesis netlist of commit ``ab63790`` and failed the item of the final netlist, which does not exist, and
+``equiv``, ``rtl``, ``structure`` and ``crossings`` could not run for the same reason.

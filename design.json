@@ -25,6 +25,7 @@
     "rtl/boerne_regs.sv",
     "rtl/boerne_reset_sync.sv",
     "rtl/boerne_sync.sv",
+    "rtl/boerne_time_step.sv",
     "rtl/boerne_wake_hold.sv",
     "rtl/boerne_walk_curve.sv"
   ],

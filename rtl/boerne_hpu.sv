@@ -226,6 +226,14 @@ module boerne_hpu
     // ------------------------------------------------------------------------
     // Links
     // ------------------------------------------------------------------------
+    logic time_step;
+
+    boerne_time_step u_time_step (
+        .clk_col   (clk_col),
+        .rst_col_n (col_reset_n),
+        .time_step (time_step)
+    );
+
     for (genvar k = 0; k < LINKS; k++) begin : g_link
         boerne_link_ingress u_ingress (
             .clk_col        (clk_col),
@@ -243,6 +251,7 @@ module boerne_hpu
             .nonempty       (fifo_nonempty[k]),
             .arriving       (fifo_arriving[k]),
             .pop            (pop[k]),
+            .time_step      (time_step),
             .age_tick       (age_tick),
             .pipe_busy      (in_flight[k]),
             .head_keep      (head_keep[k]),

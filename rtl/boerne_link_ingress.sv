@@ -24,6 +24,7 @@ module boerne_link_ingress
     output logic                  arriving,
     input  logic                  pop,
 
+    input  logic                  time_step,
     input  logic                  age_tick,
     input  logic                  pipe_busy,
     input  logic                  head_keep,
@@ -133,8 +134,12 @@ module boerne_link_ingress
         .gated_clk (capture_clk)
     );
 
+    logic [7:0]            wait_steps;
+    logic [7:0]            capture_wait;
+
     always_ff @(posedge capture_clk) begin
         capture_word <= link_data[WORD_WIDTH-1:0];
+        capture_wait <= wait_steps;
     end
 
     always_ff @(posedge clk_col or negedge rst_col_n) begin
@@ -157,7 +162,8 @@ module boerne_link_ingress
     // ------------------------------------------------------------------------
     // FIFO storage
     // ------------------------------------------------------------------------
-    logic [WORD_WIDTH-1:0] fifo_word [DEPTH];
+    logic [WORD_WIDTH+AGE_WIDTH-1:0] fifo_word [DEPTH];
+    age_t                  capture_age;
     logic [4:0]            write_pointer;
     logic [4:0]            write_gray;
     logic [4:0]            read_pointer;
@@ -181,16 +187,18 @@ module boerne_link_ingress
             .gated_clk (word_clk)
         );
 
-        logic [WORD_WIDTH-1:0] word;
+        logic [WORD_WIDTH+AGE_WIDTH-1:0] word;
 
         always_ff @(posedge word_clk) begin
-            word <= capture_word;
+            word <= {capture_age, capture_word};
         end
 
         assign fifo_word[i] = word;
     end
 
-    assign head_word = fifo_word[read_pointer[3:0]];
+    age_t wait_age;
+
+    assign {wait_age, head_word} = fifo_word[read_pointer[3:0]];
 
     // ------------------------------------------------------------------------
     // Write side and stall
@@ -236,6 +244,113 @@ module boerne_link_ingress
             link_stall <= 1'b1;
         end else begin
             link_stall <= (committed >= 6'(DEPTH));
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Matrix wait
+    // ------------------------------------------------------------------------
+    // A word that the matrix holds behind the stall is as old as its wait,
+    // which is counted in steps of 256 clk_col periods. The words queued
+    // behind it follow it at once, so their age is read from their time
+    // stamps against the matrix time, which is the held word's time stamp
+    // plus its wait, counted on. The backlog ends at the first word within
+    // a step of that time, or outside the span since the held word's. After
+    // a wait of a whole range the stamps cannot be ordered, so every word
+    // is stale until the matrix presents none.
+    logic       presented_held;
+    logic       wait_clk;
+    logic       wait_enable;
+    logic       backlog;
+    logic       backlog_unknown;
+    logic [7:0] backlog_first;
+    logic [7:0] backlog_time;
+    logic [7:0] word_steps;
+    logic [7:0] word_offset;
+    logic [7:0] backlog_span;
+    logic [7:0] word_lag;
+    logic       backlog_start;
+    logic       backlog_word;
+    logic       word_current;
+
+    assign presented_held = link_valid & link_stall;
+
+    assign wait_enable = time_step | capture_valid | (wait_steps != 8'd0) | ~col_ready | backlog_unknown;
+
+    boerne_clock_gate u_wait_gate (
+        .clk       (clk_col),
+        .enable    (wait_enable),
+        .test_mode (test_mode),
+        .gated_clk (wait_clk)
+    );
+
+    // Age of the captured word. Whole ticks are 16 steps, rounded up, and a
+    // lag of one step is the rounding of the matrix time.
+    function automatic age_t steps_age(logic [7:0] steps);
+        if (steps <= 8'd1) begin
+            return '0;
+        end else if (steps >= 8'd113) begin
+            return AGE_STALE;
+        end else begin
+            return age_t'(steps[6:4]) + age_t'(steps[3:0] != 4'd0);
+        end
+    endfunction
+
+    assign word_steps    = capture_word[WORD_TIME_LSB+TIME_WIDTH-1 -: 8];
+    assign backlog_start = (capture_wait != 8'd0) & ~backlog;
+    assign word_offset   = word_steps - backlog_first + 8'd1;
+    assign backlog_span  = backlog_time - backlog_first + 8'd1;
+    assign backlog_word  = backlog & (word_offset <= backlog_span);
+    assign word_lag      = backlog_word ? backlog_time - word_steps : 8'd0;
+    assign word_current  = ~backlog_word | (word_lag <= 8'd1);
+
+    always_comb begin
+        age_t lag_age;
+        age_t wait_part;
+        lag_age     = word_current ? age_t'(0) : steps_age(word_lag);
+        wait_part   = steps_age(capture_wait);
+        capture_age = (lag_age > wait_part) ? lag_age : wait_part;
+        if (backlog & backlog_unknown) begin
+            capture_age = AGE_STALE;
+        end
+    end
+
+    // Wait and backlog
+    always_ff @(posedge wait_clk or negedge rst_col_n) begin
+        if (!rst_col_n) begin
+            wait_steps      <= '0;
+            backlog         <= 1'b0;
+            backlog_unknown <= 1'b0;
+            backlog_first   <= '0;
+            backlog_time    <= '0;
+        end else begin
+            if (!presented_held) begin
+                wait_steps <= '0;
+            end else if (time_step && wait_steps != 8'hFF) begin
+                wait_steps <= wait_steps + 8'd1;
+            end
+
+            if (!col_ready) begin
+                backlog         <= 1'b0;
+                backlog_unknown <= 1'b0;
+            end else if (write_enable && backlog_start) begin
+                backlog         <= 1'b1;
+                backlog_unknown <= (capture_wait >= 8'd254);
+                backlog_first   <= word_steps;
+                backlog_time    <= word_steps + capture_wait + 8'(time_step);
+            end else begin
+                if (backlog_unknown) begin
+                    if (!link_valid) begin
+                        backlog         <= 1'b0;
+                        backlog_unknown <= 1'b0;
+                    end
+                end else if (write_enable && word_current) begin
+                    backlog <= 1'b0;
+                end
+                if (time_step) begin
+                    backlog_time <= backlog_time + 8'd1;
+                end
+            end
         end
     end
 
@@ -298,8 +413,9 @@ module boerne_link_ingress
     // At each epoch tick the readable end of the FIFO is noted, and a mark
     // holds while words taken before that tick are still unread. The marks
     // run from one to eight ticks back, so the head's age is the number of
-    // marks held. They are on the region clock, which runs while the FIFO
-    // holds a word, and they are all clear once it is empty.
+    // marks held, to which the word's age from its matrix wait is added. The
+    // marks are on the region clock, which runs while the FIFO holds a word,
+    // and they are all clear once it is empty.
     localparam int MARKS = 8;
 
     logic [MARKS-1:0][4:0] mark_pointer;
@@ -331,14 +447,21 @@ module boerne_link_ingress
         end
     end
 
+    age_t                 held_age;
+    logic [AGE_WIDTH:0]   age_sum;
+
     always_comb begin
-        head_age = '0;
+        held_age = '0;
         for (int m = 0; m < MARKS; m++) begin
             if (mark_held[m]) begin
-                head_age = age_t'(m + 1);
+                held_age = age_t'(m + 1);
             end
         end
     end
+
+    // The age from the matrix wait comes with the word
+    assign age_sum  = {1'b0, wait_age} + {1'b0, held_age};
+    assign head_age = (age_sum >= {1'b0, AGE_STALE}) ? AGE_STALE : age_sum[AGE_WIDTH-1:0];
 
     // ------------------------------------------------------------------------
     // Early wake

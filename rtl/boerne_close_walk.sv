@@ -90,23 +90,27 @@ module boerne_close_walk #(
     // FIFO has room. A cluster that finds the FIFO full at the end of the
     // pipe is dropped there and picked again later, so the pipe never stalls
     // and needs no credits. A waiting walk curve write gets a cycle without a
-    // pick, so that it never waits for long.
+    // pick, so that it never waits for long. The curve address is selected
+    // without the pick enable, which comes from the far walk curve macro, and
+    // is read only with a pick.
     logic                 member_phase;
     logic                 record_room;
     logic                 pick_enable;
     logic [SLOTS-1:0]     candidate;
+    logic [SLOTS-1:0]     first_candidate;
     logic                 pick_valid;
 
-    assign record_room = ~record_count[2];
-    assign pick_enable = record_room & ~member_phase & ~curve_waiting;
-    assign candidate   = slot_closing & ~slot_picked & {SLOTS{pick_enable}};
-    assign pick        = candidate & ~any_below(candidate);
-    assign pick_valid  = |candidate;
+    assign record_room     = ~record_count[2];
+    assign pick_enable     = record_room & ~member_phase & ~curve_waiting;
+    assign candidate       = slot_closing & ~slot_picked;
+    assign first_candidate = candidate & ~any_below(candidate);
+    assign pick            = first_candidate & {SLOTS{pick_enable}};
+    assign pick_valid      = (|candidate) & pick_enable;
 
     always_comb begin
         curve_address = '0;
         for (int s = 0; s < SLOTS; s++) begin
-            if (pick[s]) begin
+            if (first_candidate[s]) begin
                 curve_address = curve_address | slot_tot[s];
             end
         end

@@ -316,6 +316,14 @@ top-level testbench, unless a script or report is named.
        pipe, the merger buffer and the engine. A slot and the newest time take the age of their hit. A stale hit
        never loads the newest time and joins no slot, and the slot it opens closes at once (sections 7.3 and 7.4).
      - backpressure
+   * - FR-17
+     - Words that the matrix held behind ``link_stall`` through a record-port stall of 1.434 to 1.638 ms were taken
+       with age 0. The first loaded the newest time after the block's own hits had aged, and 60 groups of four
+       touching hits that followed in wall-clock time compared as 0 to 2^17 LSBs behind it, so every group split.
+     - high
+     - Each link counts the wait of a held word into its age, and ages the words queued behind it from their time
+       stamps against the held word's time stamp plus its wait (sections 4 and 7.4).
+     - backpressure
 
 2 Not Judged
 ============

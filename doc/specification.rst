@@ -211,7 +211,8 @@ so a testbench compares them as a set.
 4 Link Ingress
 ==============
 
-Each link has a 42-bit capture register, a FIFO of 16 words of 42 bits, and the stall logic on clk_col. A word is
+Each link has a 42-bit capture register, a FIFO of 16 words of 46 bits (the word and its age), and the stall
+logic on clk_col. A word is
 captured when ``link_valid`` is high and ``link_stall`` low, and it is written into the FIFO at the next clk_col
 edge. ``link_stall`` is a registered output. It is high when the FIFO and the capture register together could not
 take another word, and from a reset of either side until the handshake of section 10 has ended. The transfer rule seen at the port is given in the
@@ -233,6 +234,17 @@ Each link holds six credits, the depth of its merger buffer. A pop takes a credi
 merger dequeues the hit or when the pipe drops it. At 40 Mhit/s a lone link delivers 0.53 hits per core cycle, and
 the round trip from pop to credit return is about ten core cycles, so six credits keep a lone link at its full rate.
 The counter is on the always-on clock, so no credit is lost while the link region sleeps.
+
+A word presented while ``link_stall`` is high waits in the matrix, and its time stamp is as old as its wait. Each
+link counts that wait in steps of 256 clk_col periods (6.4 us), up to 255 steps, and the word takes the wait as its
+age when it is captured, in ticks of 16 steps rounded up (section 7.4). A wait of one step is the rounding of the
+count and gives no age. The words that the matrix queued behind a held word follow it at once. Their age is read
+from their time stamps against the matrix time, which starts as the held word's time stamp plus its wait and counts
+on in steps. A word whose time stamp lies from one step before the held word's up to the matrix time takes the
+difference as its age. The first word within one step of the matrix time, or outside that span, ends the backlog,
+and the words after it are taken as current. After a wait of 254 steps or more the time stamps can no longer be
+ordered against the matrix time, so every word of that backlog is stale until an edge at which the matrix presents
+no word. The age is stored with the word in the FIFO, and the ticks counted at the read side are added to it.
 
 
 5 Calibration Pipe
@@ -372,9 +384,8 @@ A stale hit (section 7.4) never loads it. A hit 2^17 to 2^19 LSBs behind lies be
 time jump, which also sets every open slot closing (section 7.4). A stale hit is no time jump.
 
 The newest time keeps the age of the hit that loaded it. The valid bit is cleared when no slot is taken and no hit
-is in the engine, and when that hit becomes stale, at the eighth tick of the age epoch after the block took it. A
-newest time therefore never outlives half the range, and a stale newest time does not close new slots at once after
-a pause or a stall, however long it lasts.
+is in the engine, and when that hit becomes stale (section 7.4). A newest time therefore never outlives half the
+range, and a stale newest time does not close new slots at once after a pause or a stall, however long it lasts.
 
 The jump hit is matched before the closing flags change. When 2 x ``WINDOW`` + ``LATE`` reaches 2^17, it can
 therefore join a slot within ``WINDOW`` of it, which its jump then sets closing.
@@ -385,7 +396,7 @@ therefore join a slot within ``WINDOW`` of it, which its jump then sets closing.
 An open slot starts closing when one of the following first holds:
 
 * the newest time is valid and earliest + ``WINDOW`` + ``LATE`` is earlier than the newest time,
-* the eighth tick of the age epoch since the block took the hit that opened the slot,
+* the age of the hit that opened the slot reaches 8,
 * at once, when a stale hit opened the slot,
 * a time jump (section 7.3),
 * the FLUSH idle count reaches or passes ``FLUSH``,
@@ -402,13 +413,16 @@ held, a slot that waits behind a full output FIFO for longer than half the time 
 its close condition would no longer hold after the wrap.
 
 The age epoch ticks every 7,500 core cycles (100 us). Its counter runs on the engine clock, which runs whenever a
-hit is anywhere in the block or a slot is taken, and nothing else stops it. Every hit carries its age, the ticks
-since the block took it (the cycle in which its word became readable at the core side of its link FIFO), through
-the FIFO, the pipe, the merger buffer and the engine registers. A hit becomes stale at its eighth tick, 52,500 to
-60,000 core cycles after it was taken. A stale hit joins no slot, never loads the newest time and is no time jump.
-It takes a free slot, or waits for one as any hit does (section 7.5), and that slot is set closing at once, so the
-hit leaves as a cluster of its own. A slot takes the age of the hit that opens it, so it is set closing by age 52,500
-to 60,000 core cycles after that hit was taken, whether or not hits arrive and whatever holds the block. The bounds
+hit is anywhere in the block or a slot is taken, and nothing else stops it. Every hit carries its age through the
+FIFO, the pipe, the merger buffer and the engine registers. The age starts from the hit's wait in the matrix
+(section 4), which is 0 for a word taken when first presented, and each tick since the block took the hit (the
+cycle in which its word became readable at the core side of its link FIFO) adds one. A hit becomes stale when its
+age reaches 8. A hit that did not wait in the matrix is stale 52,500 to 60,000 core cycles after it was taken, and a
+held word whose time stamp is 113 steps (0.72 ms) old or more is stale when it is captured. A stale hit joins no
+slot, never loads the newest time and is no time jump. It takes a free slot, or waits for one as any hit does
+(section 7.5), and that slot is set closing at once, so the hit leaves as a cluster of its own. A slot takes the age
+of the hit that opens it, so it is set closing by age 52,500 to 60,000 core cycles after that hit was taken, or
+sooner when the hit waited in the matrix, whether or not hits arrive and whatever holds the block. The bounds
 are derived below at the 75 MHz core clock.
 
 ==========================================================  ===========  ==========
@@ -423,8 +437,9 @@ Left for the delay from a hit's time stamp to the engine    1,440        12,288
 
 The earliest close by age comes after the largest ``WINDOW`` + ``LATE``, so no slot is aged out while a hit that
 belongs to it can still arrive. A wait inside the block shorter than 52,500 cycles less ``WINDOW`` + ``LATE``
-(0.7 ms at most) therefore splits no cluster. A slot whose hits were taken within 19.2 us of their time stamps
-closes before any hit lies half a range past its earliest time, however long its hits waited inside the block.
+(0.7 ms at most) therefore splits no cluster. A slot whose hits were first presented at the link ports within
+19.2 us of their time stamps closes before any hit lies half a range past its earliest time, however long its hits
+then waited behind ``link_stall`` or inside the block.
 
 After a longer wait, a cluster whose hits straddle its end can split, because its slot ages out first, and hits that
 waited until they became stale leave as clusters of one hit each.

@@ -2068,6 +2068,18 @@ GROUP_LINK     = 5
 BURST_GROUPS   = 60
 SPARSE_PERIOD  = 128
 
+# Behind its held hits, one link is offered lone hits every third edge. Its
+# FIFO and capture register take at most 17, so at least two wait at the port
+# while link_stall is high. They are taken once it falls after the release,
+# with time stamps about 1.5 ms old.
+STALL_LINK   = 2
+STALL_WORDS  = 19
+STALL_PERIOD = 3
+
+# The held hits and words leave within 80 link cycles of the release (75 in a
+# traced simulation), and the groups follow 300 core cycles later.
+DRAIN_CYCLES = 80 + 160
+
 
 def quiet(case, cycle, until):
     """No transfer or record is due from cycle to until, so the activity watchdog waits."""
@@ -2234,12 +2246,17 @@ def wrap_output_held(case, cycle):
     in the merger output and the engine's input registers. Every held hit was
     taken more than 60,000 core cycles before it reaches the match stage, so it
     must leave as a record of its own and must never stand as the newest time.
-    Late in the hold every link takes one or two fresh lone hits. The merger
-    issues them as soon as the held hits of their own link have left, so they
-    keep the low slots open, and the held hits of later links open
-    higher-numbered ones. From the second edge after the release, link 5 takes
-    60 2x2 groups back to back, then every link takes touching pairs, and link 5
-    a group every 128 edges, which keeps the FLUSH idle count below its limit.
+    Link 2 is then offered lone hits every third edge until its FIFO and
+    capture register are full and link_stall is high, and the words left at
+    the port are taken after the release, when their time stamps are about
+    1.5 ms old. They must not stand as the newest time either. Late in the
+    hold every link takes one or two fresh lone hits. The merger issues them
+    as soon as the held hits of their own link have left, so they keep the low
+    slots open, and the held hits of later links open higher-numbered ones.
+    Once the held hits and words have left and 300 core cycles more have
+    passed, link 5 takes 60 2x2 groups back to back, then every link takes
+    touching pairs, and link 5 a group every 128 edges, which keeps the FLUSH
+    idle count below its limit.
     One whole range and 3 LSBs after each held hit, a hit on the pixel below it
     must leave apart from it. The new hits lie 2^20 - 2^17 to 2^20 LSBs past the
     held ones, so they compare as slightly earlier and no time jump is seen.
@@ -2257,6 +2274,8 @@ def wrap_output_held(case, cycle):
     for link, count in zip(HELD_LINKS, counts):
         held += clear_pixels(case, count, link, avoid + [p for pair in held for p in pair], True)
     avoid += [p for pair in held for p in pair]
+    stalled = clear_pixels(case, STALL_WORDS, STALL_LINK, avoid, False)
+    avoid += [single[0] for single in stalled]
     fresh = []
     for link, count in zip(HELD_LINKS, FRESH_HITS):
         fresh += clear_pixels(case, count, link, avoid + [p for single in fresh for p in single], False)
@@ -2265,19 +2284,30 @@ def wrap_output_held(case, cycle):
 
     # held behind the waiting hit, a segment per link, in which the model finds free slots
     first = waiting + 6
+    times = (base + 110 + HELD_SPACING * k for k in itertools.count())
     for order, count in enumerate(counts):
         case.new_segment(first, ordered=True)
         for k in range(count):
             number = len(held_hits)
             send = first + k if order == 0 else first + HELD_IN_ENGINE + 4 + k
-            time = base + 110 + HELD_SPACING * (number - 1)
+            time = next(times)
             last = max(last, send_lone(case, held[number][0], time, send))
             held_hits.append((len(case.clusters) - 1, time))
+
+        # the stalled link's FIFO filled, and words left waiting at the port
+        if HELD_LINKS[order] == STALL_LINK:
+            case.new_segment(first, ordered=True)
+            send = first + HELD_IN_ENGINE + 4 + count + 8
+            case.action(send - 1, ACTION_STALL_CLEAR, mask=1 << STALL_LINK)
+            for single in stalled:
+                last = max(last, send_lone(case, single[0], next(times), send))
+                send += STALL_PERIOD
 
     # fresh hits late in the hold
     release = cycle + WRAP_HOLD_CYCLES
     fresh_cycle = release - FRESH_LEAD
     quiet(case, last + 40, fresh_cycle)
+    case.action(fresh_cycle - 1, ACTION_STALL_CHECK, data=1, mask=1 << STALL_LINK)
     case.new_segment(fresh_cycle, ordered=True)
     for number, single in enumerate(fresh):
         send_lone(case, single[0], case.time_at(fresh_cycle, number), fresh_cycle + number)
@@ -2286,8 +2316,8 @@ def wrap_output_held(case, cycle):
     quiet(case, fresh_cycle + 40, release + 40)
     case.action(release, ACTION_READY, data=case.ready)
 
-    # groups back to back, then pairs, then groups that keep the block busy
-    start = release + 1
+    # groups back to back once the held hits have left, then pairs, then groups that keep the block busy
+    start = release + DRAIN_CYCLES
     rejoin = taken + model.TIME_RANGE // 16 + 7
     case.new_segment(start, ordered=True)
     watched = len(case.clusters)

@@ -293,12 +293,37 @@ module boerne_hpu_tb;
     string       first_part     = "";
     string       first_joined   = "";
 
+    // Numbers of the split clusters as ranges, the first eight ranges only
+    function automatic string split_ranges();
+        string text;
+        int    first;
+        int    ranges;
+        text   = "";
+        first  = -1;
+        ranges = 0;
+        for (int group = 0; group <= group_count; group++) begin
+            if (group < group_count && group_split[group]) begin
+                if (first < 0) first = group;
+            end else if (first >= 0) begin
+                ranges++;
+                if (ranges <= 8) begin
+                    if (text != "") text = {text, " "};
+                    if (group - 1 == first) text = {text, $sformatf("%0d", first)};
+                    else text = {text, $sformatf("%0d-%0d", first, group - 1)};
+                end
+                first = -1;
+            end
+        end
+        if (ranges > 8) text = {text, " and more"};
+        return text;
+    endfunction
+
     function automatic string fault_summary();
         string text;
         text = "";
         if (part_records > 0)
-            text = $sformatf("split clusters %0d, partial records %0d (first: %s)", split_clusters, part_records,
-                             first_part);
+            text = $sformatf("split clusters %0d (%s), partial records %0d (first: %s)", split_clusters,
+                             split_ranges(), part_records, first_part);
         if (part_records > 0 && joined_records > 0) text = {text, ", "};
         if (joined_records > 0)
             text = {text, $sformatf("joined records %0d (first: %s)", joined_records, first_joined)};

@@ -134,12 +134,12 @@ module boerne_link_ingress
         .gated_clk (capture_clk)
     );
 
-    logic [7:0]            wait_steps;
-    logic [7:0]            capture_wait;
+    logic [2:0]            entry_age;
+    logic [2:0]            capture_age;
 
     always_ff @(posedge capture_clk) begin
         capture_word <= link_data[WORD_WIDTH-1:0];
-        capture_wait <= wait_steps;
+        capture_age  <= entry_age;
     end
 
     always_ff @(posedge clk_col or negedge rst_col_n) begin
@@ -162,8 +162,7 @@ module boerne_link_ingress
     // ------------------------------------------------------------------------
     // FIFO storage
     // ------------------------------------------------------------------------
-    logic [WORD_WIDTH+AGE_WIDTH-1:0] fifo_word [DEPTH];
-    age_t                  capture_age;
+    logic [WORD_WIDTH+2:0] fifo_word [DEPTH];
     logic [4:0]            write_pointer;
     logic [4:0]            write_gray;
     logic [4:0]            read_pointer;
@@ -187,7 +186,7 @@ module boerne_link_ingress
             .gated_clk (word_clk)
         );
 
-        logic [WORD_WIDTH+AGE_WIDTH-1:0] word;
+        logic [WORD_WIDTH+2:0] word;
 
         always_ff @(posedge word_clk) begin
             word <= {capture_age, capture_word};
@@ -196,7 +195,7 @@ module boerne_link_ingress
         assign fifo_word[i] = word;
     end
 
-    age_t wait_age;
+    logic [2:0] wait_age;
 
     assign {wait_age, head_word} = fifo_word[read_pointer[3:0]];
 
@@ -251,31 +250,33 @@ module boerne_link_ingress
     // Matrix wait
     // ------------------------------------------------------------------------
     // A word that the matrix holds behind the stall is as old as its wait,
-    // which is counted in steps of 256 clk_col periods. The words queued
-    // behind it follow it at once, so their age is read from their time
-    // stamps against the matrix time, which is the held word's time stamp
-    // plus its wait, counted on. The backlog ends at the first word within
-    // a step of that time, or outside the span since the held word's. After
-    // a wait of a whole range the stamps cannot be ordered, so every word
-    // is stale until the matrix presents none.
+    // which is counted in steps of 1024 clk_col periods, a quarter of an age
+    // tick. The words queued behind it follow it at once, so their age is
+    // read from their time stamps against the matrix time, which is the held
+    // word's time stamp plus its wait, counted on. The span runs from one
+    // step before the held word's time stamp to the matrix time, and the
+    // backlog ends at the first word at the matrix time or outside the span. After a wait of nearly the whole range the stamps cannot be
+    // ordered, so every word is stale until the matrix presents none. The
+    // age goes into the FIFO in whole ticks, rounded up, with 7 for stale.
     logic       presented_held;
     logic       wait_clk;
     logic       wait_enable;
+    logic [5:0] wait_steps;
     logic       backlog;
     logic       backlog_unknown;
-    logic [7:0] backlog_first;
-    logic [7:0] backlog_time;
-    logic [7:0] word_steps;
-    logic [7:0] word_offset;
-    logic [7:0] backlog_span;
-    logic [7:0] word_lag;
+    logic [5:0] backlog_first;
+    logic [5:0] backlog_span;
+    logic [5:0] word_steps;
+    logic [5:0] word_offset;
+    logic [5:0] word_lag;
+    logic [5:0] entry_lag;
     logic       backlog_start;
     logic       backlog_word;
     logic       word_current;
 
     assign presented_held = link_valid & link_stall;
 
-    assign wait_enable = time_step | capture_valid | (wait_steps != 8'd0) | ~col_ready | backlog_unknown;
+    assign wait_enable = time_step | accept | (wait_steps != 6'd0) | ~col_ready | backlog_unknown;
 
     boerne_clock_gate u_wait_gate (
         .clk       (clk_col),
@@ -284,34 +285,22 @@ module boerne_link_ingress
         .gated_clk (wait_clk)
     );
 
-    // Age of the captured word. Whole ticks are 16 steps, rounded up, and a
-    // lag of one step is the rounding of the matrix time.
-    function automatic age_t steps_age(logic [7:0] steps);
-        if (steps <= 8'd1) begin
-            return '0;
-        end else if (steps >= 8'd113) begin
-            return AGE_STALE;
-        end else begin
-            return age_t'(steps[6:4]) + age_t'(steps[3:0] != 4'd0);
-        end
-    endfunction
-
-    assign word_steps    = capture_word[WORD_TIME_LSB+TIME_WIDTH-1 -: 8];
-    assign backlog_start = (capture_wait != 8'd0) & ~backlog;
-    assign word_offset   = word_steps - backlog_first + 8'd1;
-    assign backlog_span  = backlog_time - backlog_first + 8'd1;
+    // Age of the word taken at this edge
+    assign word_steps    = link_data[WORD_TIME_LSB+TIME_WIDTH-1 -: 6];
+    assign backlog_start = (wait_steps != 6'd0) & ~backlog;
+    assign word_offset   = word_steps - backlog_first + 6'd1;
     assign backlog_word  = backlog & (word_offset <= backlog_span);
-    assign word_lag      = backlog_word ? backlog_time - word_steps : 8'd0;
-    assign word_current  = ~backlog_word | (word_lag <= 8'd1);
+    assign word_lag      = backlog_span - word_offset;
+    assign word_current  = ~backlog_word | (word_lag == 6'd0);
+    assign entry_lag     = backlog_word ? word_lag : wait_steps;
 
     always_comb begin
-        age_t lag_age;
-        age_t wait_part;
-        lag_age     = word_current ? age_t'(0) : steps_age(word_lag);
-        wait_part   = steps_age(capture_wait);
-        capture_age = (lag_age > wait_part) ? lag_age : wait_part;
         if (backlog & backlog_unknown) begin
-            capture_age = AGE_STALE;
+            entry_age = 3'd7;
+        end else if (entry_lag >= 6'd25) begin
+            entry_age = 3'd7;
+        end else begin
+            entry_age = entry_lag[4:2] + 3'(entry_lag[1:0] != 2'd0);
         end
     end
 
@@ -322,33 +311,33 @@ module boerne_link_ingress
             backlog         <= 1'b0;
             backlog_unknown <= 1'b0;
             backlog_first   <= '0;
-            backlog_time    <= '0;
+            backlog_span    <= '0;
         end else begin
             if (!presented_held) begin
                 wait_steps <= '0;
-            end else if (time_step && wait_steps != 8'hFF) begin
-                wait_steps <= wait_steps + 8'd1;
+            end else if (time_step && wait_steps != 6'h3F) begin
+                wait_steps <= wait_steps + 6'd1;
             end
 
             if (!col_ready) begin
                 backlog         <= 1'b0;
                 backlog_unknown <= 1'b0;
-            end else if (write_enable && backlog_start) begin
+            end else if (accept && backlog_start) begin
                 backlog         <= 1'b1;
-                backlog_unknown <= (capture_wait >= 8'd254);
+                backlog_unknown <= (wait_steps >= 6'd62);
                 backlog_first   <= word_steps;
-                backlog_time    <= word_steps + capture_wait + 8'(time_step);
+                backlog_span    <= wait_steps + 6'd1 + 6'(time_step);
             end else begin
                 if (backlog_unknown) begin
                     if (!link_valid) begin
                         backlog         <= 1'b0;
                         backlog_unknown <= 1'b0;
                     end
-                end else if (write_enable && word_current) begin
+                end else if (accept && word_current) begin
                     backlog <= 1'b0;
                 end
                 if (time_step) begin
-                    backlog_time <= backlog_time + 8'd1;
+                    backlog_span <= backlog_span + 6'd1;
                 end
             end
         end
@@ -459,8 +448,8 @@ module boerne_link_ingress
         end
     end
 
-    // The age from the matrix wait comes with the word
-    assign age_sum  = {1'b0, wait_age} + {1'b0, held_age};
+    // The age from the matrix wait comes with the word, 7 marking it stale
+    assign age_sum  = (wait_age == 3'd7) ? {1'b0, AGE_STALE} : {2'b0, wait_age} + {1'b0, held_age};
     assign head_age = (age_sum >= {1'b0, AGE_STALE}) ? AGE_STALE : age_sum[AGE_WIDTH-1:0];
 
     // ------------------------------------------------------------------------

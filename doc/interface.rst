@@ -98,12 +98,12 @@ A record transfers at a rising ``clk_core`` edge at which ``rec_valid`` and ``re
 ``rec_data`` keeps the last record presented, or 0 after a core reset. Only a core reset ends a record without a
 transfer. ``rec_ready`` may be held low for any time. The block then holds up to five records (four in its output
 FIFO and one on the port), the backpressure reaches the links as ``link_stall``, and no hit is lost while any slot
-is closing. A stall shorter than 52,500 core cycles (0.7 ms) less ``WINDOW`` + ``LATE`` changes no cluster. After a
-longer stall, clusters whose hits straddle its end can split, and hits held in the block until they are 52,500 to
-60,000 core cycles old leave as clusters of one hit each (Boerne-HPU Block Specification, section 7.4). A word
-that waits in the matrix behind ``link_stall`` is aged from the start of its wait, and the words queued behind it
-from their time stamps, so a word taken more than half the range after its time stamp also leaves as a cluster of
-one hit, and the hits that follow it cluster as usual (Boerne-HPU Block Specification, section 4).
+is closing. A stall shorter than 52,500 core cycles (0.7 ms) less ``WINDOW`` + ``LATE``, and shorter than 0.6 ms,
+changes no cluster. After a longer stall, clusters whose hits straddle its end can split, and hits held in the block
+until they are 52,500 to 60,000 core cycles old leave as clusters of one hit each (Boerne-HPU Block Specification,
+section 7.4). A word that waits in the matrix behind ``link_stall`` is aged from the start of its wait, and the
+words queued behind it from their time stamps. A word taken 0.64 ms or more after its time stamp therefore leaves as
+a cluster of one hit, and the hits that follow it cluster as usual (Boerne-HPU Block Specification, section 4).
 
 Every cluster produces one summary record. When bit 5 of the summary is 1, exactly ceil(M / 2) member records
 follow it directly, with M the lower of the size (bits 11:6) and ``SEGMENT``. Records of different clusters may leave

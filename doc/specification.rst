@@ -211,7 +211,7 @@ so a testbench compares them as a set.
 4 Link Ingress
 ==============
 
-Each link has a 42-bit capture register, a FIFO of 16 words of 46 bits (the word and its age), and the stall
+Each link has a 42-bit capture register, a FIFO of 16 words of 45 bits (the word and its age), and the stall
 logic on clk_col. A word is
 captured when ``link_valid`` is high and ``link_stall`` low, and it is written into the FIFO at the next clk_col
 edge. ``link_stall`` is a registered output. It is high when the FIFO and the capture register together could not
@@ -236,15 +236,17 @@ the round trip from pop to credit return is about ten core cycles, so six credit
 The counter is on the always-on clock, so no credit is lost while the link region sleeps.
 
 A word presented while ``link_stall`` is high waits in the matrix, and its time stamp is as old as its wait. Each
-link counts that wait in steps of 256 clk_col periods (6.4 us), up to 255 steps, and the word takes the wait as its
-age when it is captured, in ticks of 16 steps rounded up (section 7.4). A wait of one step is the rounding of the
-count and gives no age. The words that the matrix queued behind a held word follow it at once. Their age is read
-from their time stamps against the matrix time, which starts as the held word's time stamp plus its wait and counts
-on in steps. A word whose time stamp lies from one step before the held word's up to the matrix time takes the
-difference as its age. The first word within one step of the matrix time, or outside that span, ends the backlog,
-and the words after it are taken as current. After a wait of 254 steps or more the time stamps can no longer be
-ordered against the matrix time, so every word of that backlog is stale until an edge at which the matrix presents
-no word. The age is stored with the word in the FIFO, and the ticks counted at the read side are added to it.
+link counts that wait in steps of 1024 clk_col periods (25.6 us, a quarter of an age tick), up to 63 steps, and the
+word takes the wait as its age when it is captured. The words that the matrix queued behind a held word follow it
+at once. Their age is read from their time stamps against the matrix time, which starts as the held word's time
+stamp plus its wait and counts on in steps. The backlog spans the steps from one before the held word's time stamp
+up to the matrix time. A word whose time stamp lies in the span takes its distance from the matrix time as its lag,
+and the first word at the matrix time, or outside the span, ends the backlog. After a wait of 62 steps or more,
+nearly the whole range, the time stamps can no longer be ordered against the matrix time, so every word of that
+backlog is stale until an edge at which the matrix presents no word.
+
+The lag is stored with the word in the FIFO as 3 bits: whole age ticks from 0 to 6, rounded up from the steps, and 7
+for a stale word, a lag of 25 steps (0.64 ms) or more. The ticks counted at the read side are added to it.
 
 
 5 Calibration Pipe
@@ -418,7 +420,7 @@ FIFO, the pipe, the merger buffer and the engine registers. The age starts from 
 (section 4), which is 0 for a word taken when first presented, and each tick since the block took the hit (the
 cycle in which its word became readable at the core side of its link FIFO) adds one. A hit becomes stale when its
 age reaches 8. A hit that did not wait in the matrix is stale 52,500 to 60,000 core cycles after it was taken, and a
-held word whose time stamp is 113 steps (0.72 ms) old or more is stale when it is captured. A stale hit joins no
+word that waited 0.64 ms or more in the matrix is stale when it is captured. A stale hit joins no
 slot, never loads the newest time and is no time jump. It takes a free slot, or waits for one as any hit does
 (section 7.5), and that slot is set closing at once, so the hit leaves as a cluster of its own. A slot takes the age
 of the hit that opens it, so it is set closing by age 52,500 to 60,000 core cycles after that hit was taken, or

@@ -2076,9 +2076,21 @@ STALL_LINK   = 2
 STALL_WORDS  = 19
 STALL_PERIOD = 3
 
-# The held hits and words leave within 80 link cycles of the release (75 in a
-# traced simulation), and the groups follow 300 core cycles later.
-DRAIN_CYCLES = 80 + 160
+# The held hits and words leave within 110 link cycles of the release (101 in
+# a traced simulation), and the groups follow 300 core cycles later.
+DRAIN_CYCLES = 110 + 160
+
+# Behind its held hits, link 4 takes lone hits until link_stall is high, and a
+# touching pair is then presented exactly 24 steps of 1024 link cycles before
+# the edge at which the stall falls after the release, 56 edges after it in a
+# traced simulation. The first word waits 24 steps whatever the phase of the
+# step counter, and the second takes a lag of 24 from its time stamp. Both are
+# one step short of stale.
+AGED_LINK   = 4
+AGED_FILL   = 16
+AGED_STEPS  = 24
+STEP_CYCLES = 1024
+AGED_FALL   = 56
 
 
 def quiet(case, cycle, until):
@@ -2249,10 +2261,15 @@ def wrap_output_held(case, cycle):
     Link 2 is then offered lone hits every third edge until its FIFO and
     capture register are full and link_stall is high, and the words left at
     the port are taken after the release, when their time stamps are about
-    1.5 ms old. They must not stand as the newest time either. Late in the
-    hold every link takes one or two fresh lone hits. The merger issues them
-    as soon as the held hits of their own link have left, so they keep the low
-    slots open, and the held hits of later links open higher-numbered ones.
+    1.5 ms old. They must not stand as the newest time either. Link 4 takes
+    16 lone hits in the same way, which fill its FIFO, and a touching pair is
+    presented at its port 24 steps of 1024 link cycles before its stall falls.
+    The first word takes 24 steps as its wait and the second, one edge later
+    with the same time-stamp steps, 24 as its lag, so neither is stale and the
+    pair must leave as one record. Late in the hold every link takes one or
+    two fresh lone hits. The merger issues them as soon as the held hits of
+    their own link have left, so they keep the low slots open, and the held
+    hits of later links open higher-numbered ones.
     Once the held hits and words have left and 300 core cycles more have
     passed, link 5 takes 60 2x2 groups back to back, then every link takes
     touching pairs, and link 5 a group every 128 edges, which keeps the FLUSH
@@ -2279,6 +2296,10 @@ def wrap_output_held(case, cycle):
     fresh = []
     for link, count in zip(HELD_LINKS, FRESH_HITS):
         fresh += clear_pixels(case, count, link, avoid + [p for single in fresh for p in single], False)
+    avoid += [single[0] for single in fresh]
+    filled = clear_pixels(case, AGED_FILL, AGED_LINK, avoid, False)
+    avoid += [single[0] for single in filled]
+    aged = clear_pixels(case, 1, AGED_LINK, avoid, True)[0]
     taken, base, last, waiting = held_output_slots(case, cycle, 1, pixels + [held[0][0]])
     held_hits = [(len(case.clusters) - 1, base + 100)]
 
@@ -2303,8 +2324,28 @@ def wrap_output_held(case, cycle):
                 last = max(last, send_lone(case, single[0], next(times), send))
                 send += STALL_PERIOD
 
-    # fresh hits late in the hold
+        # the FIFO of the aged link filled with hits that follow the wall clock
+        if HELD_LINKS[order] == AGED_LINK:
+            case.new_segment(first, ordered=True)
+            send = first + HELD_IN_ENGINE + 4 + count + 8
+            case.action(send - 1, ACTION_STALL_CLEAR, mask=1 << AGED_LINK)
+            for single in filled:
+                last = max(last, send_lone(case, single[0], case.time_at(send, 8), send))
+                send += STALL_PERIOD
+
+    # a touching pair at the port of the aged link, one step short of stale when taken
     release = cycle + WRAP_HOLD_CYCLES
+    presented = release + AGED_FALL - AGED_STEPS * STEP_CYCLES
+    case.action(presented - 1, ACTION_STALL_CHECK, data=1, mask=1 << AGED_LINK)
+    case.new_segment(presented, ordered=True)
+    cycles = [presented, presented + 1]
+    pair = case.place_cluster(aged, presented, 0, check=False, times=[case.time_at(c, 4) for c in cycles],
+                              cycles=cycles, tots=[good_tot(case), good_tot(case)])
+    pair.watched = True
+    steps = {raw_word(case, hit) >> 24 & 0x3F for hit in pair.hits}
+    assert len(steps) == 1, "the aged pair spans two time-stamp steps"
+
+    # fresh hits late in the hold
     fresh_cycle = release - FRESH_LEAD
     quiet(case, last + 40, fresh_cycle)
     case.action(fresh_cycle - 1, ACTION_STALL_CHECK, data=1, mask=1 << STALL_LINK)

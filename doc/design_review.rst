@@ -346,7 +346,11 @@ edge. A slot whose age loses bit 3 between epoch ticks differs only after a stal
 reads 8 in the first cycle after the allocation, which sets the closing flag, and the flag keeps the slot from
 matching until it is freed, so the age that restarts from 0 is never read. Without its FIFO term, the FLUSH idle
 count runs on only in the cycle between the empty flag falling and the pop, which lies within the one-cycle spread
-of the pointer synchronizer. The Gray-step check on the link
+of the pointer synchronizer. Inverting bit 1 at the input of the step counter's adder steps the count through 0,
+3, 2, 1, 4, 7 and so on, so the step pulse still comes once in 1024 clk_col periods, two edges earlier. A matrix
+wait then counts one step more or fewer only when a step pulse falls within two edges of the wait's start or end.
+The backpressure run's pair held 24 steps at link 4 takes the edge at which that link's stall falls after the hold
+from a traced run, so a design change that moves the fall needs the edge traced again. The Gray-step check on the link
 FIFO's write pointer acts only under metastability, which RTL simulation does not model, so the directed run
 ``tests/run_bench.sh gray_step`` forces the synchronized pointer of link 2 two, three, five and sixteen steps ahead
 and one step back and fails if the read side takes any of them. The same run shows the read side the pointer clear

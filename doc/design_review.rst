@@ -9,8 +9,9 @@ cases, numbered SR-1 to SR-5. The clock trunk, revised after the first fully sig
 targets, was reviewed once more with the plan, the requirements and that database's clock figures, giving CR-1 to
 CR-5. Cases FR-1 to FR-5 were found after release 1.0 by directed simulation of its RTL in legal use and by a
 recount of the skew budget with the early derate. A review of those fixes, worked on the requirements and the
-revised Block and Interface Specifications, gave cases FR-6 to FR-14. Each case was worked through on the plan, and its fix is part of
-the Boerne-HPU Block Specification. Section numbers in the table refer to that document.
+revised Block and Interface Specifications, gave cases FR-6 to FR-14. Cases FR-15 to FR-17 were found by directed
+simulation of the mended RTL. Each case was worked through on the plan, and its fix is part of the Boerne-HPU Block
+Specification. Section numbers in the table refer to that document.
 
 
 1 Findings

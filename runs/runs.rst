@@ -108,6 +108,12 @@ r38    3571504   global route stage,    -1.538     -11.3       +0.105 / +0.100  
                  RTL of 07b6d93,
                  route stage not
                  ended
+r39    eef6f01   global route session,  -3.639     -620.6      -0.141 / -0.202      0         none   not read
+                 setup repair
+                 stopped
+r40    6393c5e   route stage, fourth    -1.393     -14.3       +0.100 / +0.100      0         0      not read
+                 antenna round not
+                 ended
 =====  ========  =====================  =========  ==========  ===================  ========  =====  ==========
 
 Run r02 used the RTL of commit ``9ed4d94`` with the flow scripts first committed in commit ``c6c1af3``. Run r03 used commit ``23d84bd`` and
@@ -201,3 +207,9 @@ Run r38 lays out the hit age of commit ``07b6d93`` with every earlier mend (``ru
 attempt, which moved the merger's pair gates onto their output register, did not converge in global routing and
 was stopped. The row gives the second attempt at the end of the global route stage (commit ``3571504``), on global
 route parasitics after both hold sessions; the overflow is that of the stage's first global route.
+
+Run r39 laid out the first form of the matrix wait (commit ``eef6f01``) and was stopped in the global route stage's
+setup repair, because that form's synthesis missed the starting utilization. Its row gives the stage's figures
+before repair. Run r40 lays out commit ``6393c5e`` (``runs/r40_matrix_wait_layout.rst``). Its slack and hold are
+those at the end of the global route stage on global route parasitics, and its DRC column is the detailed route's
+marker count before the antenna rounds.
